@@ -55,12 +55,28 @@ define xprop_run
 	@tail -n 2 $(XPROP_DIR)/$(1).log | grep -q '^XPROP PASS' || { echo "xprop-sim: FAIL: $(1)"; exit 1; }
 endef
 
-xprop-sim: $(SCAN_CELL_MODELS)
-	@mkdir -p $(XPROP_DIR)
-	$(call xprop_run,rtl,$(RTL_FILES))
+define xprop_proc
 	yosys -q -l $(XPROP_DIR)/rtl_proc.yosys.log -p "read_liberty -lib $(SCAN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
 	  read_liberty -lib $(SCAN_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib; \
 	  read_slang --top mfec $(RTL_FILES); hierarchy -check -top mfec; proc; opt_clean; write_verilog -noattr $(XPROP_DIR)/rtl_proc.v"
-	$(call xprop_run,rtl_proc,$(XPROP_DIR)/rtl_proc.v)
+endef
+
+define xprop_netlist
 	@test -f "$(FLOW_DIR)/results/1_synth.v" || { echo "xprop-sim: FAIL: no $(FLOW_DIR)/results/1_synth.v (run make synth)"; exit 1; }
-	$(call xprop_run,synth,$(FLOW_DIR)/results/1_synth.v)
+endef
+
+# XPROP_RUNS picks the forms, which still run in this order. A form that is picked and cannot
+# run fails the target.
+XPROP_FORMS := rtl rtl_proc synth
+XPROP_RUNS ?= $(XPROP_FORMS)
+
+xprop-sim: $(SCAN_CELL_MODELS)
+	@test -n "$(strip $(XPROP_RUNS))" || { echo "xprop-sim: FAIL: XPROP_RUNS names no run"; exit 1; }
+	@test -z "$(filter-out $(XPROP_FORMS),$(XPROP_RUNS))" \
+	  || { echo "xprop-sim: FAIL: unknown run $(filter-out $(XPROP_FORMS),$(XPROP_RUNS)) in XPROP_RUNS, not one of $(XPROP_FORMS)"; exit 1; }
+	@mkdir -p $(XPROP_DIR)
+	$(if $(filter rtl,$(XPROP_RUNS)),$(call xprop_run,rtl,$(RTL_FILES)))
+	$(if $(filter rtl_proc,$(XPROP_RUNS)),$(xprop_proc))
+	$(if $(filter rtl_proc,$(XPROP_RUNS)),$(call xprop_run,rtl_proc,$(XPROP_DIR)/rtl_proc.v))
+	$(if $(filter synth,$(XPROP_RUNS)),$(xprop_netlist))
+	$(if $(filter synth,$(XPROP_RUNS)),$(call xprop_run,synth,$(FLOW_DIR)/results/1_synth.v))
