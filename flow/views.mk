@@ -22,10 +22,17 @@ export VIEWS_DIR VIEWS_DB VIEWS_SPEF
 # far more.
 VIEWS_TOLERANCE_PS := 20
 
-VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mfec_$(corner).lib)
+VIEWS_MODES := func shift
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_LIBERTY := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+  $(VIEWS_DIR)/mfec_$(mode)_$(corner)_early.lib $(VIEWS_DIR)/mfec_$(mode)_$(corner)_late.lib))
 VIEWS_NETLISTS := $(VIEWS_DIR)/mfec.v $(VIEWS_DIR)/mfec_physical.v $(VIEWS_DIR)/mfec_lvs.v
 VIEWS_FILES := $(VIEWS_DIR)/mfec.gds $(VIEWS_DIR)/mfec.lef $(VIEWS_DIR)/mfec.spef $(VIEWS_NETLISTS) $(VIEWS_LIBERTY) \
   $(VIEWS_DIR)/mfec_func.sdc $(VIEWS_DIR)/mfec_shift.sdc
+
+# The shift model leaves the scan enable and the test mode free, so that it times them
+VIEWS_FREE_func :=
+VIEWS_FREE_shift := scan_en scan_mode
 
 define views_step
 @mkdir -p $(VIEWS_LOGS)
@@ -45,51 +52,96 @@ $(VIEWS_DIR)/mfec.gds: $(VIEWS_GDS)
 $(VIEWS_STAMPS)/abstract.md5: flow/views/write_views.tcl $(VIEWS_SCRIPTS) $(VIEWS_DB) $(VIEWS_SPEF) FORCE
 	$(flow_stamp)
 
-$(VIEWS_DIR)/mfec.lef $(VIEWS_DIR)/mfec.spef $(VIEWS_NETLISTS) &: $(VIEWS_STAMPS)/abstract.md5
+$(VIEWS_DIR)/mfec_full.lef $(VIEWS_DIR)/mfec.spef $(VIEWS_NETLISTS) &: $(VIEWS_STAMPS)/abstract.md5
 	$(call views_step,abstract,$(VIEWS_OPENROAD) flow/views/write_views.tcl)
 
-# CONSTRAINTS
-# Each mode's SDC with the port file read in, and for the models a copy of the functional one
-# with the ports undriven
-$(VIEWS_DIR)/mfec_func.sdc $(VIEWS_DIR)/mfec_shift.sdc: $(VIEWS_DIR)/%.sdc: constraints/%.sdc constraints/mfec_ports.sdc flow/views/write_sdc.py
-	@mkdir -p $(@D)
-	python3 flow/views/write_sdc.py --sdc $< --out $@
+# The full abstract draws Metal1 to Metal4 shape by shape. The hand-off abstract covers those
+# layers except at the signal pins and keeps Metal5 to TopMetal1 as drawn. Spacings come from
+# the kit's technology LEF and the Via4 and TopVia1 cuts from the layout.
+VIEWS_KIT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+VIEWS_COMPACT := $(PYTHON_EXE) flow/views/write_abstract.py --full $(VIEWS_DIR)/mfec_full.lef --gds $(VIEWS_GDS) \
+  --tech-lef $(VIEWS_KIT_TECH_LEF) --rules $(FLOW_RULES) --out $(VIEWS_DIR)/mfec.lef
 
-$(VIEWS_DIR)/mfec_func_model.sdc: constraints/mfec_func.sdc constraints/mfec_ports.sdc flow/views/write_sdc.py
+$(VIEWS_DIR)/mfec.lef: $(VIEWS_DIR)/mfec_full.lef $(VIEWS_GDS) flow/views/write_abstract.py flow/rules/kit.py \
+  $(FLOW_RULES)/reserved.tcl $(FLOW_RULES)/layers.tcl
+	$(call views_step,abstract_compact,$(VIEWS_COMPACT))
+
+# CONSTRAINTS
+# The sign-off's budgets count from the register nearest the mean clock arrival at each corner.
+# The delivered SDCs name one register for every corner instead, chosen from these tables.
+define views_clock_rules
+$(VIEWS_STAMPS)/clock_$(1)_$(2).md5: flow/views/clock_reference.tcl $(VIEWS_SCRIPTS) constraints/mfec_$(1).sdc \
+  constraints/mfec_ports.sdc $(VIEWS_DB) $(VIEWS_SPEF) FORCE
+	$$(flow_stamp)
+
+$(VIEWS_WORK)/clock_$(1)_$(2).txt: $(VIEWS_STAMPS)/clock_$(1)_$(2).md5
+	@mkdir -p $$(@D)
+	$$(call views_step,clock_$(1)_$(2),env VIEWS_CORNER=$(2) VIEWS_SDC=constraints/mfec_$(1).sdc VIEWS_TABLE=$$@ \
+	  $(VIEWS_OPENROAD) flow/views/clock_reference.tcl)
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_clock_rules,$(mode),$(corner)))))
+
+$(VIEWS_DIR)/mfec_%.sdc: constraints/mfec_%.sdc constraints/mfec_ports.sdc flow/views/write_sdc.py \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/clock_%_$(corner).txt)
 	@mkdir -p $(@D)
-	python3 flow/views/write_sdc.py --sdc $< --out $@ --undriven
+	python3 flow/views/write_sdc.py --sdc $< --out $@ --reference $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/clock_$*_$(corner).txt)
+
+$(VIEWS_WORK)/mfec_%_model.sdc: constraints/mfec_%.sdc constraints/mfec_ports.sdc flow/views/write_sdc.py
+	@mkdir -p $(@D)
+	python3 flow/views/write_sdc.py --sdc $< --out $@ --undriven $(if $(VIEWS_FREE_$*),--free $(VIEWS_FREE_$*))
 
 # TIMING MODELS
-$(VIEWS_STAMPS)/liberty_%.md5: flow/views/write_liberty.tcl $(VIEWS_SCRIPTS) $(VIEWS_DIR)/mfec_func_model.sdc $(VIEWS_DB) $(VIEWS_SPEF) FORCE
-	$(flow_stamp)
+# write_timing_model gives the base model of each mode and corner, and write_models.py the early
+# and late libraries with the derated figures of the same session.
+define views_model_rules
+$(VIEWS_STAMPS)/model_$(1)_$(2).md5: flow/views/write_liberty.tcl $(VIEWS_SCRIPTS) $(VIEWS_WORK)/mfec_$(1)_model.sdc \
+  $(VIEWS_DB) $(VIEWS_SPEF) FORCE
+	$$(flow_stamp)
 
-$(VIEWS_DIR)/mfec_%.lib: $(VIEWS_STAMPS)/liberty_%.md5
-	$(call views_step,liberty_$*,env VIEWS_CORNER=$* $(VIEWS_OPENROAD) flow/views/write_liberty.tcl)
+$(VIEWS_WORK)/base_$(1)_$(2).lib $(VIEWS_WORK)/figures_$(1)_$(2).txt &: $(VIEWS_STAMPS)/model_$(1)_$(2).md5
+	@mkdir -p $(VIEWS_WORK)
+	$$(call views_step,model_$(1)_$(2),env VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_MODEL_SDC=$(VIEWS_WORK)/mfec_$(1)_model.sdc \
+	  VIEWS_BASE=$(VIEWS_WORK)/base_$(1)_$(2).lib VIEWS_TABLE=$(VIEWS_WORK)/figures_$(1)_$(2).txt \
+	  $(VIEWS_OPENROAD) flow/views/write_liberty.tcl)
 
-# The stamps come from a pattern rule, so make would delete them as intermediate files
-.SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STAMPS)/liberty_$(corner).md5)
+$(VIEWS_DIR)/mfec_$(1)_$(2)_early.lib $(VIEWS_DIR)/mfec_$(1)_$(2)_late.lib &: $(VIEWS_WORK)/base_$(1)_$(2).lib \
+  $(VIEWS_WORK)/figures_$(1)_$(2).txt $(VIEWS_WORK)/mfec_$(1)_model.sdc flow/views/write_models.py
+	$$(call views_step,models_$(1)_$(2),python3 flow/views/write_models.py --base $(VIEWS_WORK)/base_$(1)_$(2).lib \
+	  --figures $(VIEWS_WORK)/figures_$(1)_$(2).txt --sdc $(VIEWS_WORK)/mfec_$(1)_model.sdc --name mfec_$(1)_$(2) \
+	  --early $(VIEWS_DIR)/mfec_$(1)_$(2)_early.lib --late $(VIEWS_DIR)/mfec_$(1)_$(2)_late.lib)
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model_rules,$(mode),$(corner)))))
 
 # CHECK
+# VIEWS_CHECK_PARTS runs part of the check, as the planted faults do; only all four parts give PASS.
+VIEWS_CHECK_PARTS ?= lef gds sdc models
+
 define views_check
 @mkdir -p $(VIEWS_LOGS)
 @rm -f $(VIEWS_DIR)/views_check.txt
 @echo "views: check"
-@$(PYTHON_EXE) flow/views/check_views.py --views $(VIEWS_DIR) --db $(VIEWS_DB) --spef $(VIEWS_SPEF) \
-  --tech-lef $(FLOW_TECH_LEF) --rules $(FLOW_RULES) --design design.json --sdc constraints/mfec_func.sdc \
-  --corners $(VIEWS_CORNERS) --tolerance-ps $(VIEWS_TOLERANCE_PS) --threads $(VIEWS_THREADS) \
+@$(PYTHON_EXE) flow/views/check_views.py --views $(VIEWS_DIR) --db $(VIEWS_DB) \
+  --tech-lef $(FLOW_TECH_LEF) --rules $(FLOW_RULES) --modes $(VIEWS_MODES) \
+  $(foreach mode,$(VIEWS_MODES),--free $(mode):$(subst $(views_space),$(comma),$(strip $(VIEWS_FREE_$(mode))))) \
+  --corners $(VIEWS_CORNERS) --tolerance-ps $(VIEWS_TOLERANCE_PS) --threads $(VIEWS_THREADS) --parts $(VIEWS_CHECK_PARTS) \
   --report $(VIEWS_DIR)/views_check.txt > $(VIEWS_LOGS)/check.log 2>&1; status=$$?; \
   touch $(VIEWS_DIR)/views_check.txt; cat $(VIEWS_DIR)/views_check.txt; \
   grep -q "^views check:" $(VIEWS_DIR)/views_check.txt || tail -n 20 $(VIEWS_LOGS)/check.log; \
   if [ $$status -ne 0 ] || ! grep -q "^views check: PASS" $(VIEWS_DIR)/views_check.txt; then \
     rm -f $(VIEWS_DIR)/views_check.txt; echo "views-check: failed, see $(VIEWS_LOGS)/check.log"; exit 1; fi
 endef
+comma := ,
+views_empty :=
+views_space := $(views_empty) $(views_empty)
 
-VIEWS_CHECK_INPUTS := $(VIEWS_FILES) flow/views/check_views.py flow/views/flat_ports.tcl flow/views/macro_ports.tcl \
-  flow/views/write_sdc.py $(VIEWS_SCRIPTS) $(VIEWS_DB) $(VIEWS_SPEF) $(FLOW_RULES)/reserved.tcl $(FLOW_RULES)/layers.tcl design.json \
-  constraints/mfec_func.sdc constraints/mfec_ports.sdc
+VIEWS_CHECK_INPUTS := $(VIEWS_FILES) flow/views/check_views.py flow/views/check_gds.py flow/views/flat_ports.tcl \
+  flow/views/macro_ports.tcl flow/views/port_slacks.tcl flow/views/write_sdc.py $(VIEWS_SCRIPTS) $(VIEWS_DB) \
+  $(FLOW_RULES)/reserved.tcl $(FLOW_RULES)/layers.tcl constraints/mfec_func.sdc constraints/mfec_shift.sdc \
+  constraints/mfec_ports.sdc
 
 $(VIEWS_DIR)/views_check.txt: $(VIEWS_CHECK_INPUTS)
 	$(views_check)
 
-views-check: $(VIEWS_CHECK_INPUTS)
+# The views as they stand, without rebuilding any of them, as the planted faults need
+views-check:
 	$(views_check)

@@ -1,9 +1,10 @@
 import argparse
-import json
+import concurrent.futures
 import os
 import re
 import subprocess
 import sys
+import threading
 from decimal import Decimal
 from pathlib import Path
 
@@ -12,6 +13,7 @@ import klayout.db as kdb
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parent / "rules"))
 import kit  # noqa: E402
+import check_gds  # noqa: E402
 PHYSICAL = ("SIZE", "FOREIGN", "CLASS", "ORIGIN", "SYMMETRY", "SITE")
 PIN_ATTRIBUTES = ("DIRECTION", "USE", "SHAPE")
 
@@ -80,8 +82,9 @@ def read_tech(lines, path):
 
 
 def read_abstract(path, tech_vias):
-    """Size, pins {name: [direction, use]} and shapes {layer: [(what, shape)]} of the macro mfec."""
-    size, pins, shapes = None, {}, {}
+    """Size, pins {name: [direction, use]}, shapes {layer: [(what, shape)]} and pin shapes
+    {name: [(layer, shape)]} of the macro mfec."""
+    size, pins, shapes, pin_shapes = None, {}, {}, {}
     macro, pin, block, layer = None, None, None, None
     lines = statements(path)
     vias = dict(tech_vias)
@@ -89,6 +92,8 @@ def read_abstract(path, tech_vias):
 
     def add(what, layer_name, shape):
         shapes.setdefault(layer_name, []).append((what, shape))
+        if what == "pin":
+            pin_shapes.setdefault(pin, []).append((layer_name, shape))
 
     for number, words, terminated in lines:
         where = f"{path}:{number}"
@@ -146,7 +151,7 @@ def read_abstract(path, tech_vias):
         raise CheckError(f"{path}: no macro mfec")
     if size is None:
         raise CheckError(f"{path}: macro mfec has no SIZE")
-    return size, pins, shapes
+    return size, pins, shapes, pin_shapes
 
 
 def read_settings(path, names):
@@ -172,7 +177,7 @@ def check_layers(report, lef, tech_lef, rules_dir):
     if top not in layer_names:
         raise CheckError(f"{tech_lef} has no layer {top}")
     forbidden = layer_names[layer_names.index(top) + 1:]
-    size, pins, shapes = read_abstract(lef, vias)
+    size, pins, shapes, pin_shapes = read_abstract(lef, vias)
 
     name = reserved["reserved_layer"]
     first = microns(reserved["reserved_first"], "reserved.tcl")
@@ -242,14 +247,63 @@ def check_layers(report, lef, tech_lef, rules_dir):
     unknown = sorted(set(shapes) - set(layer_names))
     if unknown:
         raise CheckError(f"{lef} has shapes on layers that {tech_lef.name} lacks: {' '.join(unknown)}")
-    failed = len(violations) + sum(above.values())
-    report(f"lef: {'PASS' if not failed else 'FAIL'} ({len(violations)} keep-out violations, {sum(above.values())} shapes above {top})")
+    unreachable = check_pins(report, size, pins, shapes, pin_shapes, tech_lef)
+    failed = len(violations) + sum(above.values()) + unreachable
+    report(f"lef: {'PASS' if not failed else 'FAIL'} ({len(violations)} keep-out violations, {sum(above.values())} shapes above {top}, "
+           f"{unreachable} unreachable pins)")
     return pins, not failed
 
 
+# PIN ACCESS
+def check_pins(report, size, pins, shapes, pin_shapes, tech_lef):
+    """Signal pins that do not touch the macro edge or have an obstruction of their layer within the
+    layer's minimum spacing. Returns their number."""
+    outline = kdb.Box(0, 0, *size)
+    signal = [name for name, (_, use) in pins.items() if use not in ("POWER", "GROUND")]
+    if not signal:
+        raise CheckError("the macro has no signal pin: no pin access was checked")
+    spacings, obstructions, counts, least = {}, {}, {}, {}
+    problems = []
+    for name in signal:
+        if not pin_shapes.get(name):
+            problems.append(f"pin {name} has no shape")
+            continue
+        for layer_name, shape in pin_shapes[name]:
+            if layer_name not in spacings:
+                try:
+                    spacings[layer_name] = microns(str(kit.layer(tech_lef, layer_name).min_spacing()), tech_lef.name)
+                except kit.KitError as error:
+                    raise CheckError(str(error))
+                obstructions[layer_name] = kdb.Region([polygon for what, polygon in shapes.get(layer_name, [])
+                                                       if what.startswith("obstruction")]).merged()
+            counts[layer_name] = counts.get(layer_name, 0) + 1
+            spacing = spacings[layer_name]
+            box = shape if isinstance(shape, kdb.Box) else shape.bbox()
+            text = f"pin {name} on {layer_name} at ({box.left / 1000:.3f}, {box.bottom / 1000:.3f}) ({box.right / 1000:.3f}, {box.top / 1000:.3f})"
+            if not box.inside(outline) or not (box.left == 0 or box.bottom == 0 or box.right == size[0] or box.top == size[1]):
+                problems.append(f"{text} does not reach the macro edge")
+            region = kdb.Region(shape)
+            near = obstructions[layer_name] & region.sized(spacing)
+            if not near.is_empty():
+                problems.append(f"{text} has an obstruction within {spacing / 1000:.2f} um, at {near.bbox().to_dtype(0.001)}")
+            # Nearest obstruction, looked for up to three spacings away
+            pairs = region.separation_check(obstructions[layer_name], 3 * spacing)
+            gap = min((pair.distance() for pair in pairs.each()), default=None)
+            if gap is not None and (layer_name not in least or gap < least[layer_name][0]):
+                least[layer_name] = (gap, name)
+    for layer_name, count in counts.items():
+        nearest = (f"nearest obstruction {least[layer_name][0] / 1000:.3f} um from pin {least[layer_name][1]}"
+                   if layer_name in least else f"no obstruction within {3 * spacings[layer_name] / 1000:.2f} um")
+        report(f"lef: {count} signal pin shapes on {layer_name}, minimum spacing {spacings[layer_name] / 1000:.2f} um "
+               f"({tech_lef.name}), {nearest}")
+    for text in problems[:10]:
+        report(f"lef: unreachable: {text}")
+    return len(problems)
+
+
 # TOP
-def write_top(pins, check_dir, sdc, clocks):
-    """A top that connects every signal pin of mfec to a port of its own, and its constraints."""
+def write_top(pins, check_dir):
+    """A top that connects every signal pin of mfec to a port of its own."""
     ports = {}
     for name, (direction, use) in pins.items():
         if use in ("POWER", "GROUND"):
@@ -275,20 +329,33 @@ def write_top(pins, check_dir, sdc, clocks):
     text = ["module mfec_top (" + ", ".join(ports) + ");", *declarations, "",
             "  mfec u_mfec (", ",\n".join(connections), "  );", "endmodule", ""]
     (check_dir / "mfec_top.v").write_text("\n".join(text))
+    return ports
 
+
+def write_top_sdc(ports, check_dir, mode, sdc):
+    """The top's constraints for one mode: the block's clocks at its ports, propagated, the load on
+    its outputs, and the chip's derates with the block's model left out of them, since the model
+    holds the block's own."""
     model_sdc = sdc.read_text()
     load = re.search(r"^\s*set_load\s+(\S+)\s+\[all_outputs\]", model_sdc, re.M)
     if not load:
         raise CheckError(f"{sdc} sets no load on all outputs")
+    clocks = re.findall(r"^\s*create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)\s+\[get_ports\s+(\S+)\]", model_sdc, re.M)
+    derates = re.findall(r"^\s*set_timing_derate\s.*$", model_sdc, re.M)
+    if not clocks or not derates:
+        raise CheckError(f"{sdc}: no clock on a port or no derate")
     lines = []
-    for clock in clocks:
-        if clock["port"] not in ports:
-            raise CheckError(f"clock port {clock['port']} is no pin of mfec")
-        lines.append(f"create_clock -name {clock['port']} -period {clock['period_ns']} [get_ports {clock['port']}]")
+    for name, period, port in clocks:
+        if port not in ports:
+            raise CheckError(f"clock port {port} is no pin of mfec")
+        lines.append(f"create_clock -name {name} -period {period} [get_ports {port}]")
     lines.append("set_propagated_clock [all_clocks]")
     lines += re.findall(r"^\s*set_case_analysis\s.*$", model_sdc, re.M)
     lines.append(f"set_load {load.group(1)} [all_outputs]")
-    (check_dir / "mfec_top.sdc").write_text("\n".join(lines) + "\n")
+    lines += [line.strip() for line in derates]
+    lines += ["set_timing_derate -early 1.0 -cell_delay [get_cells u_mfec]",
+              "set_timing_derate -late 1.0 -cell_delay [get_cells u_mfec]"]
+    (check_dir / f"mfec_top_{mode}.sdc").write_text("\n".join(lines) + "\n")
 
 
 # TIMING
@@ -311,42 +378,103 @@ def read_table(path):
     return table
 
 
-def compare(report, corner, flat, macro, tolerance):
+# Each figure's side: a model may be pessimistic by up to the tolerance, never optimistic beyond
+# the 0.01 ps grid of its tables
+KINDS = {"setup": 1, "hold": 1, "clock_to_output": 1, "clock_to_output_early": -1}
+GRID = 0.00001
+
+
+def compare(report, label, flat, macro, tolerance):
     missing = sorted(set(flat) - set(macro))
     extra = sorted(set(macro) - set(flat))
-    worst = {}
+    worst, optimistic = {}, []
     for key in sorted(set(flat) & set(macro)):
         difference = macro[key] - flat[key]
         kind = key[0]
+        if kind not in KINDS:
+            raise CheckError(f"unknown figure {kind}")
+        if KINDS[kind] * difference < -GRID:
+            optimistic.append((kind, key, difference))
         if kind not in worst or abs(difference) > abs(worst[kind][0]):
             worst[kind] = (difference, key)
     largest = max((abs(value[0]) for value in worst.values()), default=0.0)
-    for kind in ("setup", "hold", "clock_to_output"):
+    for kind in KINDS:
         if kind in worst:
             difference, key = worst[kind]
-            report(f"timing {corner}: {kind:15s} largest difference {difference * 1000:+7.1f} ps at {key[1]} ({key[2]}): "
-                   f"model {macro[key]:.4f} ns, flat {flat[key]:.4f} ns")
+            report(f"timing {label}: {kind:21s} largest difference {difference * 1000:+7.2f} ps at {key[1]} ({key[2]}): "
+                   f"model {macro[key]:.5f} ns, flat {flat[key]:.5f} ns")
+    for kind, key, difference in optimistic[:5]:
+        side = "earlier" if KINDS[kind] < 0 else "smaller"
+        report(f"timing {label}: optimistic {kind} at {key[1]} ({key[2]}): the flat block's is {-KINDS[kind] * difference * 1000:.2f} ps "
+               f"{'later' if KINDS[kind] < 0 else 'larger'}, model {macro[key]:.5f} ns, flat {flat[key]:.5f} ns")
     for key in missing[:5]:
-        report(f"timing {corner}: flat has {' '.join(key)} {flat[key]:.4f} ns, the model has no such arc")
+        report(f"timing {label}: flat has {' '.join(key)} {flat[key]:.4f} ns, the model has no such arc")
     for key in extra[:5]:
-        report(f"timing {corner}: the model has {' '.join(key)} {macro[key]:.4f} ns, the flat block has no such path")
-    passed = not missing and not extra and largest <= tolerance and worst
-    report(f"timing {corner}: {'PASS' if passed else 'FAIL'} ({len(set(flat) & set(macro))} figures compared, "
-           f"{len(missing)} missing, {len(extra)} extra, largest difference {largest * 1000:.1f} ps, tolerance {tolerance * 1000:.0f} ps)")
+        report(f"timing {label}: the model has {' '.join(key)} {macro[key]:.4f} ns, the flat block has no such path")
+    kinds = sorted({key[0] for key in flat})
+    passed = not missing and not extra and not optimistic and largest <= tolerance and set(kinds) == set(KINDS)
+    report(f"timing {label}: {'PASS' if passed else 'FAIL'} ({len(set(flat) & set(macro))} figures compared, "
+           f"{len(missing)} missing, {len(extra)} extra, {len(optimistic)} optimistic, largest difference "
+           f"{largest * 1000:.2f} ps, tolerance {tolerance * 1000:.0f} ps)")
     return bool(passed)
+
+
+def read_slacks(path):
+    table = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 3:
+            raise CheckError(f"{path}: cannot read '{line}'")
+        table[fields[0]] = tuple(None if value == "none" else float(value) for value in fields[1:])
+    if not table:
+        raise CheckError(f"{path}: no port slacks")
+    return table
+
+
+def compare_slacks(report, label, signoff, delivered, tolerance):
+    """Port slacks with the sign-off's SDC against those with the delivered one."""
+    problems, worst = [], {}
+    for port in sorted(set(signoff) | set(delivered)):
+        if port not in signoff or port not in delivered:
+            problems.append(f"{port} is timed in only one form")
+            continue
+        for index, kind in enumerate(("setup", "hold")):
+            ours, theirs = signoff[port][index], delivered[port][index]
+            if (ours is None) != (theirs is None):
+                problems.append(f"{port} {kind} is constrained in only one form ({ours}, {theirs})")
+                continue
+            if ours is None:
+                continue
+            difference = theirs - ours
+            if abs(difference) > tolerance:
+                problems.append(f"{port} {kind} slack {theirs:.4f} ns delivered, {ours:.4f} ns sign-off")
+            if kind not in worst or abs(difference) > abs(worst[kind][0]):
+                worst[kind] = (difference, port)
+    for kind in ("setup", "hold"):
+        if kind in worst:
+            report(f"sdc {label}: {kind} slack largest difference {worst[kind][0] * 1000:+6.1f} ps at {worst[kind][1]}")
+    for text in problems[:5]:
+        report(f"sdc {label}: {text}")
+    passed = not problems and len(worst) == 2
+    report(f"sdc {label}: {'PASS' if passed else 'FAIL'} ({len(signoff)} ports, {len(problems)} differences beyond "
+           f"{tolerance * 1000:.0f} ps)")
+    return passed
+
+
+PARTS = ("lef", "gds", "sdc", "models")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--db", required=True)
-    parser.add_argument("--spef", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--rules", required=True)
-    parser.add_argument("--design", required=True)
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--free", action="append", default=[], help="MODE:PORT,PORT as the mode's model leaves free")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--parts", nargs="+", choices=PARTS, default=list(PARTS))
     parser.add_argument("--report", required=True)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -355,50 +483,111 @@ def main():
     check_dir = views / "check"
     check_dir.mkdir(parents=True, exist_ok=True)
     lines = []
+    lock = threading.Lock()
 
     def report(text):
-        lines.append(text)
-        print(text, flush=True)
+        with lock:
+            lines.append(text)
+            print(text, flush=True)
 
+    tolerance = args.tolerance_ps / 1000
+    free = {}
+    for entry in args.free:
+        mode, _, ports = entry.partition(":")
+        free[mode] = [port for port in ports.split(",") if port]
+    openroad = ["openroad", "-no_init", "-threads", str(args.threads), "-exit"]
+    spef = views / "mfec.spef"
     passed = True
     try:
-        pins, lef_passed = check_layers(report, views / "mfec.lef", Path(args.tech_lef), Path(args.rules))
-        passed &= lef_passed
-        # The flat block is timed from a fresh copy of the mode's SDC with its pins undriven, since
-        # the chip times its own drivers into them
-        flat_sdc = check_dir / "mfec_func_flat.sdc"
-        run(check_dir / "write_sdc.log", [sys.executable, str(HERE / "write_sdc.py"), "--sdc", args.sdc, "--out", str(flat_sdc),
-                                          "--undriven"], os.environ)
-        clocks = json.loads(Path(args.design).read_text())["clocks"]
-        write_top(pins, check_dir, flat_sdc, clocks)
-        openroad = ["openroad", "-no_init", "-threads", str(args.threads), "-exit"]
-        for corner in args.corners:
-            env = dict(os.environ, VIEWS_DIR=str(views), VIEWS_DB=args.db, VIEWS_SPEF=args.spef, VIEWS_CORNER=corner,
-                       VIEWS_FLAT_SDC=str(flat_sdc),
-                       VIEWS_CHECK_DIR=str(check_dir), VIEWS_LEF=str(views / "mfec.lef"),
-                       VIEWS_LIBERTY=str(views / f"mfec_{corner}.lib"))
-            text = run(check_dir / f"macro_{corner}.log", openroad + [str(HERE / "macro_ports.tcl")],
-                       dict(env, VIEWS_TABLE=str(check_dir / f"macro_{corner}.table")))
+        # FILES
+        for path in sorted(views.glob("mfec*")):
+            if path.is_file():
+                report(f"file: {path.name} {path.stat().st_size / 1e6:.2f} MB")
+
+        # ABSTRACT AND LAYOUT
+        pins = None
+        if "lef" in args.parts or "models" in args.parts:
+            pins, lef_passed = check_layers(report, views / "mfec.lef", Path(args.tech_lef), Path(args.rules))
+            passed &= lef_passed or "lef" not in args.parts
+        if "gds" in args.parts:
+            passed &= check_gds.check_gds(report, views / "mfec.gds", Path(args.rules))
+
+        jobs = []
+        # DELIVERED CONSTRAINTS
+        # Each port's slack with the block's own SDC, as the sign-off reads it, and with the
+        # delivered SDC in a bare timer with the delivered netlist and SPEF
+        def sdc_job(mode, corner):
+            env = dict(os.environ, VIEWS_DIR=str(views), VIEWS_DB=args.db, VIEWS_SPEF=str(spef), VIEWS_CORNER=corner)
+            tables = {}
+            for form, command, sdc in (("signoff", openroad, HERE.parents[1] / "constraints" / f"mfec_{mode}.sdc"),
+                                       ("delivered", ["sta", "-no_init", "-exit"], views / f"mfec_{mode}.sdc")):
+                table = check_dir / f"slacks_{form}_{mode}_{corner}.txt"
+                text = run(check_dir / f"slacks_{form}_{mode}_{corner}.log", command + [str(HERE / "port_slacks.tcl")],
+                           dict(env, VIEWS_FORM=form, VIEWS_SDC=str(sdc), VIEWS_TABLE=str(table),
+                                VIEWS_NETLIST=str(views / "mfec_physical.v")))
+                tables[form] = read_slacks(table)
+            return compare_slacks(report, f"{mode} {corner}", tables["signoff"], tables["delivered"], tolerance)
+
+        # TIMING MODELS
+        # The flat block is timed from a fresh copy of the mode's model SDC with its pins undriven,
+        # since the chip times its own drivers into them
+        def model_job(mode, corner):
+            flat_sdc = check_dir / f"mfec_{mode}_flat.sdc"
+            env = dict(os.environ, VIEWS_DIR=str(views), VIEWS_DB=args.db, VIEWS_SPEF=str(spef), VIEWS_CORNER=corner,
+                       VIEWS_MODE=mode, VIEWS_FLAT_SDC=str(flat_sdc), VIEWS_CHECK_DIR=str(check_dir),
+                       VIEWS_LEF=str(views / "mfec.lef"),
+                       VIEWS_LIBERTY_EARLY=str(views / f"mfec_{mode}_{corner}_early.lib"),
+                       VIEWS_LIBERTY_LATE=str(views / f"mfec_{mode}_{corner}_late.lib"))
+            label = f"{mode} {corner}"
+            macro_table, flat_table = check_dir / f"macro_{mode}_{corner}.table", check_dir / f"flat_{mode}_{corner}.table"
+            text = run(check_dir / f"macro_{mode}_{corner}.log", openroad + [str(HERE / "macro_ports.tcl")],
+                       dict(env, VIEWS_TABLE=str(macro_table)))
             for line in text.splitlines():
                 if line.startswith("macro "):
                     report(line)
-            text = run(check_dir / f"flat_{corner}.log", openroad + [str(HERE / "flat_ports.tcl")],
-                       dict(env, VIEWS_TABLE=str(check_dir / f"flat_{corner}.table")))
+            text = run(check_dir / f"flat_{mode}_{corner}.log", openroad + [str(HERE / "flat_ports.tcl")],
+                       dict(env, VIEWS_TABLE=str(flat_table)))
             for line in text.splitlines():
                 if line.startswith("flat "):
                     report(line)
-            macro = read_table(check_dir / f"macro_{corner}.table")
-            for kind in ("setup", "hold", "clock_to_output"):
+            macro = read_table(macro_table)
+            for kind in KINDS:
                 values = [(value, key) for key, value in macro.items() if key[0] == kind]
                 if values:
-                    value, key = max(values)
-                    report(f"macro {corner}: largest {kind:15s} {value:8.4f} ns at {key[1]} ({key[2]})")
-            report(f"macro {corner}: paths at the ports in {check_dir / f'macro_{corner}.txt'}")
-            passed &= compare(report, corner, read_table(check_dir / f"flat_{corner}.table"), macro, args.tolerance_ps / 1000)
-    except (CheckError, OSError, ValueError, KeyError) as error:
+                    value, key = min(values) if KINDS[kind] < 0 else max(values)
+                    report(f"macro {label}: {'earliest' if KINDS[kind] < 0 else 'largest'} {kind:21s} {value:8.4f} ns at {key[1]} ({key[2]})")
+            return compare(report, label, read_table(flat_table), macro, tolerance)
+
+        if "sdc" in args.parts:
+            jobs += [(sdc_job, mode, corner) for mode in args.modes for corner in args.corners]
+        if "models" in args.parts:
+            ports = write_top(pins, check_dir)
+            for mode in args.modes:
+                flat_sdc = check_dir / f"mfec_{mode}_flat.sdc"
+                command = [sys.executable, str(HERE / "write_sdc.py"), "--sdc", str(HERE.parents[1] / "constraints" / f"mfec_{mode}.sdc"),
+                           "--out", str(flat_sdc), "--undriven"]
+                if free.get(mode):
+                    command += ["--free"] + free[mode]
+                run(check_dir / f"write_sdc_{mode}.log", command, os.environ)
+                write_top_sdc(ports, check_dir, mode, flat_sdc)
+            jobs += [(model_job, mode, corner) for mode in args.modes for corner in args.corners]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+            futures = [pool.submit(job, mode, corner) for job, mode, corner in jobs]
+            for future in futures:
+                try:
+                    passed &= future.result()
+                except CheckError as error:
+                    report(f"FAIL: {error}")
+                    passed = False
+    except (CheckError, check_gds.GdsError, OSError, ValueError, KeyError) as error:
         report(f"FAIL: {error}")
         passed = False
-    report(f"views check: {'PASS' if passed else 'FAIL'}")
+    partial = sorted(set(PARTS) - set(args.parts))
+    if partial:
+        report(f"views check: {'PASS' if passed else 'FAIL'} of {', '.join(args.parts)} only, {', '.join(partial)} not run")
+        passed = False
+    else:
+        report(f"views check: {'PASS' if passed else 'FAIL'}")
     Path(args.report).write_text("\n".join(lines) + "\n")
     sys.exit(0 if passed else 1)
 

@@ -3,13 +3,11 @@ source [file dirname [info script]]/views.tcl
 set corner $::env(VIEWS_CORNER)
 load_block $corner $::env(VIEWS_FLAT_SDC)
 
-# The models are written without derates, since write_timing_model sets them aside
-unset_timing_derate
-
 # PORT TIMING
-# The same figures as the models hold: for an input, the data delay from the port against the
-# capturing clock's latency plus the register's setup or hold time, and for an output, the
-# arrival after the launching clock edge at the clock port, false paths included.
+# The same figures as the models hold, derated as the sign-off derates them: for an input, the
+# data delay from the port against the capturing clock's latency plus the register's setup or
+# hold time, and for an output, the earliest and latest arrival after the launching clock edge
+# at the clock port, false paths included.
 set values [dict create]
 set unclocked 0
 foreach port [get_ports [all_inputs -no_clocks]] {
@@ -30,9 +28,12 @@ foreach port [get_ports [all_inputs -no_clocks]] {
 sta::worst_slack_cmd max
 foreach port [get_ports [all_outputs]] {
   set name [get_full_name $port]
-  dict for {clock value} [clocked_arrivals $name] {
+  dict for {clock value} [clocked_arrivals $name max] {
     dict set values [list clock_to_output $name $clock] $value
+  }
+  dict for {clock value} [clocked_arrivals $name min] {
+    dict set values [list clock_to_output_early $name $clock] $value
   }
 }
 write_table $::env(VIEWS_TABLE) $values
-puts "flat $corner: [dict size $values] port figures, $unclocked unclocked paths left out"
+puts "flat $::env(VIEWS_MODE) $corner: [dict size $values] port figures, $unclocked unclocked paths left out"

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/views.tcl
 
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 set check_dir $::env(VIEWS_CHECK_DIR)
 
 # LIBRARIES
@@ -8,14 +9,16 @@ set check_dir $::env(VIEWS_CHECK_DIR)
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $::env(VIEWS_LEF)
-read_liberty $::env(VIEWS_LIBERTY)
+read_liberty -min $::env(VIEWS_LIBERTY_EARLY)
+read_liberty -max $::env(VIEWS_LIBERTY_LATE)
 set master [[ord::get_db] findMaster mfec]
 if {$master eq "NULL" || ![$master isBlock]} {
   error "[file tail $::env(VIEWS_LEF)] defines no block macro mfec"
 }
-set model [get_lib_cells -quiet */mfec]
-if {[llength $model] != 1} {
-  error "[file tail $::env(VIEWS_LIBERTY)] defines [llength $model] cells named mfec"
+set models [get_lib_cells -quiet */mfec]
+set libraries [lsort [lmap model $models {get_name [get_property $model library]}]]
+if {[llength $models] != 2 || ![string match *_early [lindex $libraries 0]] || ![string match *_late [lindex $libraries 1]]} {
+  error "expected one early and one late cell mfec, found [llength $models] in [join $libraries {, }]"
 }
 
 # TOP
@@ -26,7 +29,7 @@ set inst [$block findInst u_mfec]
 if {$inst eq "NULL" || [[$inst getMaster] getName] ne "mfec" || ![[$inst getMaster] isBlock]} {
   error "u_mfec is not an instance of the block macro mfec"
 }
-if {[get_full_name [get_lib_cells -quiet -of_objects [get_cells u_mfec]]] ne [get_full_name $model]} {
+if {[get_full_name [get_lib_cells -quiet -of_objects [get_cells u_mfec]]] ni [lmap model $models {get_full_name $model}]} {
   error "u_mfec is not timed by the model of mfec"
 }
 
@@ -46,12 +49,12 @@ lassign [$inst getOrigin] x y
 if {$x != round($margin_x * $dbu) || $y != round($margin_y * $dbu) || ![$inst isPlaced]} {
   error "u_mfec landed at ($x, $y), not at ($margin_x, $margin_y) um"
 }
-puts [format "macro %s: mfec %.2f x %.2f um placed at (%.2f, %.2f) in a %.2f x %.2f um die" \
-  $corner $width $height $margin_x $margin_y $die_x $die_y]
+puts [format "macro %s %s: mfec %.2f x %.2f um placed at (%.2f, %.2f) in a %.2f x %.2f um die" \
+  $mode $corner $width $height $margin_x $margin_y $die_x $die_y]
 
 # PORT TIMING
 # Each port is timed against the clock of its arcs in the model, with no budget outside
-read_sdc $check_dir/mfec_top.sdc
+read_sdc $check_dir/mfec_top_$mode.sdc
 set clock_names [lmap clock [all_clocks] {get_name $clock}]
 foreach pin [get_pins -of_objects [get_cells u_mfec]] {
   set name [get_name $pin]
@@ -65,7 +68,7 @@ foreach pin [get_pins -of_objects [get_cells u_mfec]] {
     }
   }
 }
-set report $check_dir/macro_$corner.txt
+set report $check_dir/macro_${mode}_$corner.txt
 report_checks -path_delay max -group_path_count 5 -format end > $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 report_checks -path_delay max -to [get_ports [all_outputs]] >> $report
@@ -86,9 +89,12 @@ foreach pin [get_pins -of_objects [get_cells u_mfec] -filter "direction == input
 sta::worst_slack_cmd max
 foreach port [get_ports [all_outputs]] {
   set name [get_full_name $port]
-  dict for {clock value} [clocked_arrivals $name] {
+  dict for {clock value} [clocked_arrivals $name max] {
     dict set values [list clock_to_output $name $clock] $value
+  }
+  dict for {clock value} [clocked_arrivals $name min] {
+    dict set values [list clock_to_output_early $name $clock] $value
   }
 }
 write_table $::env(VIEWS_TABLE) $values
-puts "macro $corner: [dict size $values] port figures from [file tail $::env(VIEWS_LIBERTY)] (library [get_name [get_libs *]]), $unclocked unclocked paths left out"
+puts "macro $mode $corner: [dict size $values] port figures from [join $libraries { and }], $unclocked unclocked paths left out"

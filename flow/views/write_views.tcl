@@ -37,7 +37,8 @@ puts "views: routing blockages left out of the abstract: [expr {[dict size $remo
 # ABSTRACT
 # Obstructions are the drawn shapes (bloat factor 0). The default factor merges shapes closer
 # than 20 pitches, and -bloat_occupied_layers covers whole layers, both over the reserved tracks.
-write_abstract_lef -bloat_factor 0 $views_dir/mfec.lef
+# This full abstract is a scratch file that write_abstract.py reduces to mfec.lef.
+write_abstract_lef -bloat_factor 0 $views_dir/mfec_full.lef
 
 # NETLISTS
 set physical_only {}

@@ -15,11 +15,12 @@ faults_make = $(MAKE) --no-print-directory FLOW_DIR=$(FAULTS_DIR)/$(1) FLOW_THRE
     $(addprefix rules/,reserved.tcl tracks.tcl padding.tcl layers.tcl),-o $(FAULTS_DIR)/$(1)/$(file)) \
   SCAN_DIR=$(FAULTS_DIR)/$(1)/scan XPROP_DIR=$(FAULTS_DIR)/$(1)/xprop RESERVED_DRC_DIR=$(FAULTS_DIR)/$(1)/reserved_drc
 
-# Case, check and the line its passing run prints
+# Case, check, the line its passing run prints and any make arguments. The log is kept apart
+# from the failing run's, which may be on the same case.
 define faults_pass
 	@echo "check-faults: $(2) on $(1)"
-	@$(call faults_make,$(1)) $(2) > $(FAULTS_DIR)/$(1)/$(2).log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ] && grep -qF -- '$(3)' $(FAULTS_DIR)/$(1)/$(2).log; then verdict="passes"; \
+	@$(call faults_make,$(1)) $(2) $(4) > $(FAULTS_DIR)/$(1)/$(2).pass.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qF -- '$(3)' $(FAULTS_DIR)/$(1)/$(2).pass.log; then verdict="passes"; \
 	  else verdict="MISS, status $$status, no line '$(3)'"; fi; \
 	  echo "$(1) $(2): $$verdict" | tee -a $(FAULTS_SUMMARY)
 endef
@@ -50,7 +51,7 @@ define faults_rule
 endef
 
 faults-plant:
-	tests/faults/plant_faults.sh $(FLOW_DIR) $(FAULTS_DIR)
+	tests/faults/plant_faults.sh $(FLOW_DIR) $(FAULTS_DIR) $(VIEWS_DIR)
 
 check-faults: faults-plant
 	@rm -f $(FAULTS_SUMMARY)
@@ -64,6 +65,7 @@ check-faults: faults-plant
 	$(call faults_pass,clean,scan-sim,SCAN PASS)
 	$(call faults_pass,clean,xprop-sim,synth: XPROP PASS)
 	$(call faults_pass,clean,reserved-drc,reserved drc: PASS)
+	$(call faults_pass,views_clean,views-check,views check: PASS,VIEWS_DIR=$(FAULTS_DIR)/views_clean/views)
 
 # Faults
 	$(call faults_rule,compliance_rule1,1)
@@ -74,9 +76,18 @@ check-faults: faults-plant
 	$(call faults_fail,floorplan_pin,flow-check)
 	$(call faults_fail,scan_chain,scan-sim)
 	$(call faults_fail,xprop_rtl,xprop-sim,RTL_FILES="$(sort $(wildcard $(FAULTS_DIR)/xprop_rtl/rtl/*.sv))")
+	$(call faults_fail,xprop_rtl_proc,xprop-sim,RTL_FILES="$(sort $(wildcard $(FAULTS_DIR)/xprop_rtl_proc/rtl/*.sv))" XPROP_RUNS=rtl_proc)
+	$(call faults_pass,xprop_proc,xprop-sim,rtl: XPROP PASS,RTL_FILES="$(sort $(wildcard $(FAULTS_DIR)/xprop_proc/rtl/*.sv))" XPROP_RUNS=rtl)
+	$(call faults_fail,xprop_proc,xprop-sim,RTL_FILES="$(sort $(wildcard $(FAULTS_DIR)/xprop_proc/rtl/*.sv))" XPROP_RUNS=rtl_proc)
 	$(call faults_fail,xprop_synth,xprop-sim)
 	$(call faults_fail,reserved_drc_spacing,reserved-drc)
 	$(call faults_fail,reserved_drc_short,reserved-drc)
+	$(call faults_fail,views_lef_track,views-check,VIEWS_DIR=$(FAULTS_DIR)/views_lef_track/views VIEWS_CHECK_PARTS=lef)
+	$(call faults_fail,views_lef_pin,views-check,VIEWS_DIR=$(FAULTS_DIR)/views_lef_pin/views VIEWS_CHECK_PARTS=lef)
+	$(call faults_fail,views_gds_metal5,views-check,VIEWS_DIR=$(FAULTS_DIR)/views_gds_metal5/views VIEWS_CHECK_PARTS=gds)
+	$(call faults_fail,views_gds_topmetal2,views-check,VIEWS_DIR=$(FAULTS_DIR)/views_gds_topmetal2/views VIEWS_CHECK_PARTS=gds)
+	$(call faults_fail,views_sdc_budget,views-check,VIEWS_DIR=$(FAULTS_DIR)/views_sdc_budget/views VIEWS_CHECK_PARTS=sdc)
+	$(call faults_fail,views_model_early,views-check,VIEWS_DIR=$(FAULTS_DIR)/views_model_early/views VIEWS_CHECK_PARTS=models)
 
 # Verdict
 	@misses=$$(grep -c MISS $(FAULTS_SUMMARY)); cases=$$(wc -l < $(FAULTS_SUMMARY)); \

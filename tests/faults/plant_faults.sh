@@ -72,7 +72,7 @@ python3 "$here/plant_netlist.py" --netlist "$clean/results/1_synth.v" --out "$fa
   --instance 'fill_byte[2]$_DFFE_PN0P_' --pin RESET_B --value "1'b1" \
   --expect "$faults_dir/xprop_synth/expect.txt" --expect-line "synth: XPROP FAIL: " --expect-line "xprop-sim: FAIL: synth"
 
-# RTL FAULT
+# RTL FAULTS
 # The FILL register loses its reset in a copy of the RTL
 prepare xprop_rtl
 cp "$clean/results/1_synth.v" "$faults_dir/xprop_rtl/results/"
@@ -84,11 +84,75 @@ sed -i "/cfg_fill <= 8'h00;/d" "$csr"
 printf '%s\n' "rtl: XPROP FAIL: " "xprop-sim: FAIL: rtl" > "$faults_dir/xprop_rtl/expect.txt"
 echo "planted the removal of cfg_fill's reset in $csr"
 
+# The same copy in the proc form alone
+prepare xprop_rtl_proc
+cp -r "$faults_dir/xprop_rtl/rtl" "$faults_dir/xprop_rtl_proc/"
+printf '%s\n' "rtl_proc: XPROP FAIL: " "xprop-sim: FAIL: rtl_proc" > "$faults_dir/xprop_rtl_proc/expect.txt"
+echo "planted the removal of cfg_fill's reset in $faults_dir/xprop_rtl_proc/rtl/csr.sv"
+
+# The ingress FIFO's head_valid loses its reset and, with no word arriving, stays unknown for
+# the whole run. Only the proc form shows it, because in the RTL every if on the unknown head_pop
+# takes its else branch and the gearbox goes on sending known fill words.
+prepare xprop_proc
+mkdir -p "$faults_dir/xprop_proc/rtl"
+cp "$repository"/rtl/*.sv "$faults_dir/xprop_proc/rtl/"
+fifo=$faults_dir/xprop_proc/rtl/ingress_fifo.sv
+[ "$(grep -cx "      head_valid <= 1'b0;" "$fifo")" -eq 1 ] || fail "xprop_proc: no single reset of head_valid in $fifo"
+sed -i "/^      head_valid <= 1'b0;\$/d" "$fifo"
+printf '%s\n' "rtl_proc: XPROP FAIL: " "xprop-sim: FAIL: rtl_proc" > "$faults_dir/xprop_proc/expect.txt"
+echo "planted the removal of head_valid's reset in $fifo"
+
 # GDS FAULTS
 for fault in spacing short; do
   prepare "reserved_drc_$fault"
   "$python" "$here/plant_gds.py" --gds "$clean/results/6_final.gds" --reserved "$clean/rules/reserved.tcl" --fault $fault \
     --out "$faults_dir/reserved_drc_$fault/results/6_final.gds" --expect "$faults_dir/reserved_drc_$fault/expect.txt"
 done
+
+# VIEW FAULTS
+# Each case holds links to the clean views with one file replaced by its faulted copy, and a
+# link to the routed database that the timing parts of the check read
+views_dir=${3:-build/views}
+for file in mfec.lef mfec.gds mfec.spef mfec_physical.v mfec_func.sdc mfec_shift.sdc mfec_func_slow_early.lib; do
+  [ -f "$views_dir/$file" ] || fail "no $views_dir/$file (run make views)"
+done
+views_case() {
+  local case=$1
+  prepare "$case"
+  mkdir -p "$faults_dir/$case/views"
+  for file in "$views_dir"/mfec*; do
+    [ -f "$file" ] && ln -s "$(cd "$(dirname "$file")" && pwd)/$(basename "$file")" "$faults_dir/$case/views/"
+  done
+  ln -s "$clean/results/6_final.odb" "$faults_dir/$case/results/6_final.odb"
+}
+views_case views_clean
+
+for fault in lef_track lef_pin gds_metal5 gds_topmetal2; do
+  file=mfec.gds
+  [ "${fault%%_*}" = lef ] && file=mfec.lef
+  views_case "views_$fault"
+  rm "$faults_dir/views_$fault/views/$file"
+  "$python" "$here/plant_views.py" --fault $fault --input "$views_dir/$file" --rules "$clean/rules" \
+    --out "$faults_dir/views_$fault/views/$file" --expect "$faults_dir/views_$fault/expect.txt"
+done
+
+# One output budget of the delivered SDC is 50 ps larger
+views_case views_sdc_budget
+sdc=$faults_dir/views_sdc_budget/views/mfec_func.sdc
+rm "$sdc"
+budget='set_output_delay {*}$clk_outside -max 2.7 $phy'
+[ "$(grep -cxF -- "$budget" "$views_dir/mfec_func.sdc")" -eq 1 ] || fail "views_sdc_budget: no single PHY output budget in $views_dir/mfec_func.sdc"
+sed 's/^set_output_delay {\*}$clk_outside -max 2\.7 $phy$/set_output_delay {*}$clk_outside -max 2.75 $phy/' "$views_dir/mfec_func.sdc" > "$sdc"
+cmp -s "$sdc" "$views_dir/mfec_func.sdc" && fail "views_sdc_budget: the budget was not changed"
+printf '%s\n' "sdc func slow: phy_data[0] setup slack" "sdc func slow: FAIL" "sdc func fast: FAIL" "views check: FAIL of sdc only" \
+  > "$faults_dir/views_sdc_budget/expect.txt"
+echo "planted a PHY output budget of 2.75 ns for 2.7 in $sdc"
+
+# One early clock-to-output arc of the functional model is 5 ps later
+views_case views_model_early
+lib=$faults_dir/views_model_early/views/mfec_func_slow_early.lib
+rm "$lib"
+python3 "$here/plant_model.py" --lib "$views_dir/mfec_func_slow_early.lib" --pin "phy_data[0]" --later-ps 5 \
+  --label "func slow" --out "$lib" --expect "$faults_dir/views_model_early/expect.txt"
 
 echo "plant faults: done in $faults_dir"
