@@ -55,44 +55,226 @@ with 0 ns as the minimum. Every input meets a register first and every output co
 video bus takes exactly two ``clk`` cycles through the block and has no reset, so it keeps running
 through a reset of the encoder.
 
-Timing models
-=============
+Hand-off views
+==============
 
-``make views`` writes the hand-off views of the routed block into ``build/views/``: the layout, the
-abstract, the netlists, the parasitics, the constraints of both modes and one Liberty model per
-corner.
+``make views`` writes the hand-off views of the routed block into ``build/views/`` and checks them
+(``build/views/views_check.txt``). Scratch files stay in ``build/views/work/`` and are not part of
+the hand-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 40 60
 
-   * - Model
-     - Corner
-   * - ``mfec_slow.lib``
-     - slow, 1.08 V, 125 C
-   * - ``mfec_typical.lib``
-     - typical, 1.20 V, 25 C
-   * - ``mfec_fast.lib``
-     - fast, 1.32 V, -40 C (the SRAM's fast view is at -55 C)
+   * - File
+     - Content
+   * - ``mfec.gds``
+     - Layout, Metal1 to TopMetal1
+   * - ``mfec.lef``
+     - Abstract (section Abstract)
+   * - ``mfec_physical.v``
+     - Netlist with every cell, to be timed with ``mfec.spef``
+   * - ``mfec.v``
+     - Netlist without fill, tap, decap and antenna cells
+   * - ``mfec_lvs.v``
+     - Netlist with supply connections, for LVS
+   * - ``mfec.spef``
+     - Parasitics of the routed block (one extraction, max and min alike)
+   * - ``mfec_func.sdc``, ``mfec_shift.sdc``
+     - Constraints of functional and shift mode, standalone
+   * - ``mfec_func_CORNER_early.lib``, ``mfec_func_CORNER_late.lib``
+     - Timing models of functional mode, CORNER is ``slow``, ``typical`` or ``fast``
+   * - ``mfec_shift_CORNER_early.lib``, ``mfec_shift_CORNER_late.lib``
+     - Timing models of test mode (scan shift and capture at the shift clock)
 
-Each model is written from the routed block with its clock tree propagated, its extracted
-parasitics and the functional-mode constraints. Its arcs start at the ``clk`` and ``bc_clk`` pins,
-so they include the block's clock insertion delay, and the chip's timing must not add it again. The
-models cover functional mode only. For scan shift the chip times the block flat, from the netlist
-and parasitics with the shift-mode constraints that ``make views`` writes beside them. The views
-step ends with a check that times the models in a small test chip and compares every port figure
-with the flat block at each corner, to within 20 ps.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C; the SRAM's
+fast view is at -55 C). Setup is timed at the slow corner and hold at the slow and fast corners,
+as the block itself is closed (*Muskingum-FEC specification*, section Clocks, resets and modes).
 
-The block was closed with an sg13g2_buf_4 driving every input, the clock pins included, 10 fF on
-every output and derates of 5% early and late on cells and nets. At chip level:
+Clocks
+------
 
-- each chip corner reads the model of that corner and no other,
-- setup is timed against the slow model and hold against the slow and fast models, as the block
-  itself is closed (*Muskingum-FEC specification*, section Clocks, resets and modes),
-- the chip's side of every port keeps within the port's budget in the table above.
+The chip propagates ``clk`` and ``bc_clk`` through the block's own trees. The block's clock pins
+are single sinks with the insertion delays of section Clock (mean ``clk`` arrival 2,000 ps slow and
+894 ps fast, ``bc_clk`` 650 ps and 286 ps). Every clock-to-output arc of the models starts at the
+clock pin and includes that insertion delay, and every setup and hold arc is counted against it,
+so the chip adds no latency of its own for the block.
 
-The models give the figures of the present database, while the budgets are what the block is
-closed to, so a later change of the block is held to the budgets and the chip must meet both.
+Constraints
+-----------
+
+``mfec_func.sdc`` and ``mfec_shift.sdc`` are the block's own mode constraints with the port
+file read in. They read in a bare OpenSTA or OpenROAD session with ``mfec_physical.v``,
+``mfec.spef`` and the kit's Liberty files, and they source nothing. The block's sign-off counts
+each port budget from the register whose clock arrival lies nearest the mean at the corner being
+timed. The delivered SDCs name one register for all corners instead, with ``-reference_pin``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Clock
+     - Reference register
+     - Early and late arrival against the sign-off's register
+   * - ``clk``
+     - ``u_scrambler.state[2]$_DFF_P_/CLK``
+     - within 4.9 ps at every corner
+   * - ``bc_clk``
+     - ``u_messages.entries[2][7]$_DFFE_PP_/CLK``
+     - within 0.8 ps at every corner
+
+The register is chosen by ``flow/views/write_sdc.py`` from the arrival of every register at every
+corner, so a rebuilt block may name another one. With these SDCs every port's setup and hold slack
+agrees with the sign-off's form within 4.9 ps, at each corner and in both modes (check limit 20 ps,
+runs/2026-12-22-hand-off-views-1.0.1.rst).
+
+Timing models
+-------------
+
+Each mode and corner has an early and a late library. Both hold the same setup and hold arcs and
+the same cell ``mfec``. They differ only in the clock-to-output arcs:
+
+- the late library gives the latest clock-to-output of the flat block, for setup at the chip's
+  capturing register,
+- the early library gives the earliest, for hold there,
+- every setup and hold arc is the largest requirement of the flat block.
+
+The tools read them as the minimum and maximum library of one corner, for example in OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -min mfec_func_slow_early.lib
+   read_liberty -corner slow -max mfec_func_slow_late.lib
+
+The block's own derates (5% early and late on cells and nets, as the block was signed off) are
+inside every figure of the models: the data paths, the clock insertion and the check arcs. The
+chip must therefore leave the block instance out of its own derates, for example
+``set_timing_derate -early 1.0 -cell_delay [get_cells u_mfec]`` and the same with ``-late``, and
+derate only its own cells and wires up to the block's pins. Clock uncertainty is not in the models
+and is set by the chip on its clocks.
+
+The models were written with the block's inputs undriven and 10 fF on every output. A
+clock-to-output table gives the flat block's figure at that load plus the pin's own capacitance,
+and follows the output buffer's slope at other loads, underated. The clock pins' input slew does
+not enter the models, while in the flat block it moves the first tree buffer by a few ps.
+
+The check in ``make views`` instantiates each pair of models in a small top with the chip's
+derates and the exemption above, and compares every figure with the flat block at the same corner:
+setup, hold, and early and late clock-to-output at every port. A model figure may be pessimistic by
+up to 20 ps and never optimistic by more than the 0.01 ps grid of its tables. In the run of
+runs/2026-12-22-hand-off-views-1.0.1.rst every figure agreed within 0.01 ps.
+
+Shift mode
+----------
+
+The test-mode models time the scan ports against both clocks at the 40 ns shift period. They are
+written with ``scan_en`` and ``scan_mode`` left free, so that both pins carry arcs, while the
+block's shift-mode sign-off holds them at 1. The figures at the slow and fast corners, in ns, are
+(largest setup and hold, earliest and latest clock-to-output):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Port
+     - Clock
+     - Setup slow / fast
+     - Hold slow / fast
+     - Early out slow / fast
+     - Late out slow / fast
+   * - ``scan_in[6:0]``
+     - ``clk``
+     - -0.53 / -0.29
+     - 1.29 / 0.63
+     -
+     -
+   * - ``scan_in[7]``
+     - ``bc_clk``
+     - 0.21 / 0.05
+     - 0.03 / 0.05
+     -
+     -
+   * - ``scan_out[6:0]``
+     - ``clk``
+     -
+     -
+     - 2.19 / 0.98
+     - 3.25 / 1.43
+   * - ``scan_out[7]``
+     - ``bc_clk``
+     -
+     -
+     - 1.20 / 0.51
+     - 1.40 / 0.60
+   * - ``scan_en``
+     - ``clk``
+     - 18.05 / 8.06
+     - 1.24 / 0.60
+     -
+     -
+   * - ``scan_en``
+     - ``bc_clk``
+     - 5.51 / 2.45
+     - 0.15 / 0.10
+     -
+     -
+   * - ``scan_mode``
+     - ``clk``
+     - 2.20 / 0.83
+     - 1.09 / 0.53
+     -
+     -
+   * - ``scan_mode``
+     - ``bc_clk``
+     - 1.93 / 0.78
+     - -0.07 / -0.01
+     -
+     -
+
+``scan_en`` reaches the scan enables of the ``clk`` registers through a long chain of buffers, so
+it must settle 18.05 ns before a ``clk`` edge at the slow corner. At the 25 MHz shift clock the
+tester or the chip's test controller must change ``scan_en`` at least that long before the next
+capture or shift edge. ``scan_mode`` is static during a test, and its arcs apply only if it is
+changed while the clocks run.
+
+Abstract
+--------
+
+``mfec.lef`` is written from OpenROAD's full abstract by ``flow/views/write_abstract.py``:
+
+- Metal1 to Metal4 are covered by obstructions over the whole outline, with an opening at each
+  signal pin that runs from the block edge past the pin's inner end and keeps the kit's spacing
+  for a wide shape from the pin (0.24 um beside it, 0.21 um past its end). The signal pins are on
+  Metal3 on the west and east edges and on Metal4 on the north and south edges, 1.0 x 0.2 um, and
+  the chip reaches them along their own layer from outside the block.
+- Metal5 is the block's drawn metal, merged, with every reserved track open.
+- TopMetal1 is drawn as the block draws it, with the supply pins, and the Via4 cuts near pin
+  openings and every TopVia1 cut are kept.
+- TopMetal2 is empty.
+
+Chip wires on Metal1 to Metal4 that run 10 um or more along the block edge keep the wide-metal
+spacing (0.60 um) from the covering obstruction, which is more than the real metal there needs.
+
+The check reads the abstract as a macro: the reserved-track keep-out on Metal5 (0.31 um, 0.34 um
+for wide parts), no shape above TopMetal1, and every signal pin at the edge with no obstruction
+of its layer within the minimum spacing. It also reads ``mfec.gds`` with KLayout for TopMetal2
+shapes and for Metal5 shapes on the reserved tracks, with the track set of compliance rule 1.
+
+What the chip checks
+--------------------
+
+The views cover the block's own timing and geometry. The chip must still:
+
+- fill Metal5, TopMetal1 and TopMetal2 over the block to the density rules (section Density), with
+  any Metal5 fill kept off the reserved tracks (section Reserved Metal5 tracks and TopMetal2),
+- route its own nets over the block on TopMetal2 and the free Metal5 tracks, and check them with
+  the block's GDS in place,
+- time hold at chip level with its own clock tree, since the block's hold arcs assume the chip's
+  clock arrives at the block pin as its tree delivers it, and the skew between the chip's registers
+  and the block's clock pins is the chip's,
+- meet each port budget of the table above, which is what the block is closed to. The models give
+  the figures of the present database, so a later change of the block is held to the budgets and
+  the chip must meet both.
 
 Clock
 =====

@@ -52,17 +52,17 @@ $(VIEWS_DIR)/mfec.gds: $(VIEWS_GDS)
 $(VIEWS_STAMPS)/abstract.md5: flow/views/write_views.tcl $(VIEWS_SCRIPTS) $(VIEWS_DB) $(VIEWS_SPEF) FORCE
 	$(flow_stamp)
 
-$(VIEWS_DIR)/mfec_full.lef $(VIEWS_DIR)/mfec.spef $(VIEWS_NETLISTS) &: $(VIEWS_STAMPS)/abstract.md5
+$(VIEWS_WORK)/mfec_full.lef $(VIEWS_DIR)/mfec.spef $(VIEWS_NETLISTS) &: $(VIEWS_STAMPS)/abstract.md5
 	$(call views_step,abstract,$(VIEWS_OPENROAD) flow/views/write_views.tcl)
 
 # The full abstract draws Metal1 to Metal4 shape by shape. The hand-off abstract covers those
 # layers except at the signal pins and keeps Metal5 to TopMetal1 as drawn. Spacings come from
 # the kit's technology LEF and the Via4 and TopVia1 cuts from the layout.
 VIEWS_KIT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-VIEWS_COMPACT := $(PYTHON_EXE) flow/views/write_abstract.py --full $(VIEWS_DIR)/mfec_full.lef --gds $(VIEWS_GDS) \
+VIEWS_COMPACT := $(PYTHON_EXE) flow/views/write_abstract.py --full $(VIEWS_WORK)/mfec_full.lef --gds $(VIEWS_GDS) \
   --tech-lef $(VIEWS_KIT_TECH_LEF) --rules $(FLOW_RULES) --out $(VIEWS_DIR)/mfec.lef
 
-$(VIEWS_DIR)/mfec.lef: $(VIEWS_DIR)/mfec_full.lef $(VIEWS_GDS) flow/views/write_abstract.py flow/rules/kit.py \
+$(VIEWS_DIR)/mfec.lef: $(VIEWS_WORK)/mfec_full.lef $(VIEWS_GDS) flow/views/write_abstract.py flow/rules/kit.py \
   $(FLOW_RULES)/reserved.tcl $(FLOW_RULES)/layers.tcl
 	$(call views_step,abstract_compact,$(VIEWS_COMPACT))
 

@@ -371,10 +371,15 @@ def run(log, command, env):
 
 
 def read_table(path):
+    """{(kind, port, clock, port transition): ns} of a port figure table."""
     table = {}
     for line in Path(path).read_text().splitlines():
-        kind, port, clock, value = line.split()
-        table[(kind, port, clock)] = float(value)
+        fields = line.split()
+        if len(fields) != 5 or fields[3] not in ("rise", "fall"):
+            raise CheckError(f"{path}: cannot read '{line}'")
+        table[tuple(fields[:4])] = float(fields[4])
+    if not table:
+        raise CheckError(f"{path}: no port figures")
     return table
 
 
@@ -401,12 +406,11 @@ def compare(report, label, flat, macro, tolerance):
     for kind in KINDS:
         if kind in worst:
             difference, key = worst[kind]
-            report(f"timing {label}: {kind:21s} largest difference {difference * 1000:+7.2f} ps at {key[1]} ({key[2]}): "
+            report(f"timing {label}: {kind:21s} largest difference {difference * 1000:+7.2f} ps at {key[1]} ({key[2]}, {key[3]}): "
                    f"model {macro[key]:.5f} ns, flat {flat[key]:.5f} ns")
     for kind, key, difference in optimistic[:5]:
-        side = "earlier" if KINDS[kind] < 0 else "smaller"
-        report(f"timing {label}: optimistic {kind} at {key[1]} ({key[2]}): the flat block's is {-KINDS[kind] * difference * 1000:.2f} ps "
-               f"{'later' if KINDS[kind] < 0 else 'larger'}, model {macro[key]:.5f} ns, flat {flat[key]:.5f} ns")
+        report(f"timing {label}: optimistic {kind} at {key[1]} ({key[2]}, {key[3]}): the model's is {abs(difference) * 1000:.2f} ps "
+               f"{'later' if KINDS[kind] < 0 else 'smaller'} than the flat block's, model {macro[key]:.5f} ns, flat {flat[key]:.5f} ns")
     for key in missing[:5]:
         report(f"timing {label}: flat has {' '.join(key)} {flat[key]:.4f} ns, the model has no such arc")
     for key in extra[:5]:
@@ -555,7 +559,7 @@ def main():
                 values = [(value, key) for key, value in macro.items() if key[0] == kind]
                 if values:
                     value, key = min(values) if KINDS[kind] < 0 else max(values)
-                    report(f"macro {label}: {'earliest' if KINDS[kind] < 0 else 'largest'} {kind:21s} {value:8.4f} ns at {key[1]} ({key[2]})")
+                    report(f"macro {label}: {'earliest' if KINDS[kind] < 0 else 'largest'} {kind:21s} {value:8.4f} ns at {key[1]} ({key[2]}, {key[3]})")
             return compare(report, label, read_table(flat_table), macro, tolerance)
 
         if "sdc" in args.parts:

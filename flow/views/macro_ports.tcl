@@ -78,10 +78,12 @@ set values [dict create]
 set unclocked 0
 foreach pin [get_pins -of_objects [get_cells u_mfec] -filter "direction == input"] {
   set name [get_name $pin]
-  foreach {kind delay} {setup max hold min} {
-    foreach path_end [find_timing_paths -to $pin -path_delay $delay -group_path_count 100 -endpoint_path_count 100] {
-      if {[$path_end is_check]} {
-        keep_largest values [list $kind $name [get_name [$path_end target_clk]]] [$path_end margin]
+  foreach transition {rise fall} {
+    foreach {kind delay} {setup max hold min} {
+      foreach path_end [find_timing_paths -${transition}_to $pin -path_delay $delay -group_path_count 100 -endpoint_path_count 100] {
+        if {[$path_end is_check]} {
+          keep_largest values [list $kind $name [get_name [$path_end target_clk]] $transition] [$path_end margin]
+        }
       }
     }
   }
@@ -89,11 +91,11 @@ foreach pin [get_pins -of_objects [get_cells u_mfec] -filter "direction == input
 sta::worst_slack_cmd max
 foreach port [get_ports [all_outputs]] {
   set name [get_full_name $port]
-  dict for {clock value} [clocked_arrivals $name max] {
-    dict set values [list clock_to_output $name $clock] $value
+  dict for {key value} [clocked_arrivals $name max] {
+    dict set values [list clock_to_output $name {*}$key] $value
   }
-  dict for {clock value} [clocked_arrivals $name min] {
-    dict set values [list clock_to_output_early $name $clock] $value
+  dict for {key value} [clocked_arrivals $name min] {
+    dict set values [list clock_to_output_early $name {*}$key] $value
   }
 }
 write_table $::env(VIEWS_TABLE) $values

@@ -31,7 +31,7 @@ proc load_block {corner sdc {spef_first 0}} {
 }
 
 # The latest (max) or earliest (min) arrival at a port after the clock edge that launched it,
-# for each clock, from every path that the timer keeps there. A tag holds the index, scene,
+# for each clock and port transition, from every path that the timer keeps there. A tag holds the index, scene,
 # transition, clock and edge (as "1852 default ^max clk ^ clk_src clk ..."); a path without a
 # clock is counted apart.
 proc clocked_arrivals {port {side max}} {
@@ -46,10 +46,11 @@ proc clocked_arrivals {port {side max}} {
         continue
       }
       set value [expr {[$path arrival] - [$clock time [expr {$mark eq "^" ? "rise" : "fall"}]]}]
+      set key [list $name $transition]
       if {$side eq "max"} {
-        keep_largest found $name $value
-      } elseif {![dict exists $found $name] || $value < [dict get $found $name]} {
-        dict set found $name $value
+        keep_largest found $key $value
+      } elseif {![dict exists $found $key] || $value < [dict get $found $key]} {
+        dict set found $key $value
       }
     }
     $paths finish

@@ -38,7 +38,8 @@ puts "views: routing blockages left out of the abstract: [expr {[dict size $remo
 # Obstructions are the drawn shapes (bloat factor 0). The default factor merges shapes closer
 # than 20 pitches, and -bloat_occupied_layers covers whole layers, both over the reserved tracks.
 # This full abstract is a scratch file that write_abstract.py reduces to mfec.lef.
-write_abstract_lef -bloat_factor 0 $views_dir/mfec_full.lef
+file mkdir $views_dir/work
+write_abstract_lef -bloat_factor 0 $views_dir/work/mfec_full.lef
 
 # NETLISTS
 set physical_only {}

@@ -116,12 +116,15 @@ views_dir=${3:-build/views}
 for file in mfec.lef mfec.gds mfec.spef mfec_physical.v mfec_func.sdc mfec_shift.sdc mfec_func_slow_early.lib; do
   [ -f "$views_dir/$file" ] || fail "no $views_dir/$file (run make views)"
 done
+views_dir=$(cd "$views_dir" && pwd)
 views_case() {
-  local case=$1
+  local case=$1 view
   prepare "$case"
   mkdir -p "$faults_dir/$case/views"
-  for file in "$views_dir"/mfec*; do
-    [ -f "$file" ] && ln -s "$(cd "$(dirname "$file")" && pwd)/$(basename "$file")" "$faults_dir/$case/views/"
+  for view in "$views_dir"/mfec*; do
+    if [ -f "$view" ]; then
+      ln -s "$view" "$faults_dir/$case/views/"
+    fi
   done
   ln -s "$clean/results/6_final.odb" "$faults_dir/$case/results/6_final.odb"
 }

@@ -32,7 +32,7 @@ if not match:
 values = [float(word) + args.later_ps / 1000 for word in match.group(2).split(",")]
 lines[index] = match.group(1) + ",".join(f"{value:.5f}" for value in values) + match.group(3)
 Path(args.out).write_text("\n".join(lines) + "\n")
-Path(args.expect).write_text(f"timing {args.label}: optimistic clock_to_output_early at {args.pin} (clk)\n"
+Path(args.expect).write_text(f"timing {args.label}: optimistic clock_to_output_early at {args.pin} (clk, rise)\n"
                              f"timing {args.label}: FAIL\n"
                              "views check: FAIL of models only\n")
 print(f"planted {args.later_ps} ps later on the early cell_rise of {args.pin} in {Path(args.out).name}")
