@@ -95,8 +95,8 @@ Clocks
 ------
 
 The chip propagates ``clk`` and ``bc_clk`` through the block's own trees. The block's clock pins
-are single sinks with the insertion delays of section Clock (mean ``clk`` arrival 2,000 ps slow and
-894 ps fast, ``bc_clk`` 650 ps and 286 ps). Every clock-to-output arc of the models starts at the
+are single sinks with the insertion delays of section Clock (mean ``clk`` arrival 2,004 ps slow and
+896 ps fast, ``bc_clk`` 650 ps and 286 ps). Every clock-to-output arc of the models starts at the
 clock pin and includes that insertion delay, and every setup and hold arc is counted against it,
 so the chip adds no latency of its own for the block.
 
@@ -117,15 +117,15 @@ timed. The delivered SDCs name one register for all corners instead, with ``-ref
      - Reference register
      - Early and late arrival against the sign-off's register
    * - ``clk``
-     - ``u_scrambler.state[2]$_DFF_P_/CLK``
-     - within 4.9 ps at every corner
+     - ``u_fifo.entry[629]$_DFF_P_/CLK``
+     - within 5.8 ps at every corner
    * - ``bc_clk``
-     - ``u_messages.entries[2][7]$_DFFE_PP_/CLK``
-     - within 0.8 ps at every corner
+     - ``u_messages.entries[2][37]$_DFFE_PP_/CLK``
+     - within 0.2 ps at every corner
 
 The register is chosen by ``flow/views/write_sdc.py`` from the arrival of every register at every
 corner, so a rebuilt block may name another one. With these SDCs every port's setup and hold slack
-agrees with the sign-off's form within 4.9 ps, at each corner and in both modes (check limit 20 ps,
+agrees with the sign-off's form within 5.9 ps, at each corner and in both modes (check limit 20 ps,
 runs/2026-12-22-hand-off-views-1.0.1.rst).
 
 Timing models
@@ -169,8 +169,9 @@ Shift mode
 
 The test-mode models time the scan ports against both clocks at the 40 ns shift period. They are
 written with ``scan_en`` and ``scan_mode`` left free, so that both pins carry arcs, while the
-block's shift-mode sign-off holds them at 1. The figures at the slow and fast corners, in ns, are
-(largest setup and hold, earliest and latest clock-to-output):
+block's shift-mode sign-off holds them at 1. The figures of the release run
+(runs/2026-12-22-release-1.0.1.rst) at the slow and fast corners, in ns, are (largest setup and
+hold, earliest and latest clock-to-output):
 
 .. list-table::
    :header-rows: 1
@@ -185,54 +186,54 @@ block's shift-mode sign-off holds them at 1. The figures at the slow and fast co
    * - ``scan_in[6:0]``
      - ``clk``
      - -0.53 / -0.29
-     - 1.29 / 0.63
+     - 1.31 / 0.63
      -
      -
    * - ``scan_in[7]``
      - ``bc_clk``
-     - 0.21 / 0.05
-     - 0.03 / 0.05
+     - 0.22 / 0.06
+     - 0.02 / 0.05
      -
      -
    * - ``scan_out[6:0]``
      - ``clk``
      -
      -
-     - 2.19 / 0.98
-     - 3.25 / 1.43
+     - 2.20 / 0.98
+     - 3.26 / 1.44
    * - ``scan_out[7]``
      - ``bc_clk``
      -
      -
      - 1.20 / 0.51
-     - 1.40 / 0.60
+     - 1.39 / 0.60
    * - ``scan_en``
      - ``clk``
-     - 18.05 / 8.06
+     - 18.04 / 8.06
      - 1.24 / 0.60
      -
      -
    * - ``scan_en``
      - ``bc_clk``
-     - 5.51 / 2.45
-     - 0.15 / 0.10
+     - 5.47 / 2.43
+     - 0.14 / 0.10
      -
      -
    * - ``scan_mode``
      - ``clk``
-     - 2.20 / 0.83
+     - 2.30 / 0.87
      - 1.09 / 0.53
      -
      -
    * - ``scan_mode``
      - ``bc_clk``
-     - 1.93 / 0.78
+     - 1.90 / 0.77
      - -0.07 / -0.01
      -
      -
 
 ``scan_en`` reaches the scan enables of the ``clk`` registers through a long chain of buffers, so
-it must settle 18.05 ns before a ``clk`` edge at the slow corner. At the 25 MHz shift clock the
+it must settle 18.04 ns before a ``clk`` edge at the slow corner. At the 25 MHz shift clock the
 tester or the chip's test controller must change ``scan_en`` at least that long before the next
 capture or shift edge. ``scan_mode`` is static during a test, and its arcs apply only if it is
 changed while the clocks run.
@@ -293,7 +294,7 @@ arrival at its clock pin beside the mean of the flops that capture its read data
 The mean arrival is the reference from which the port budgets count. The chip's clock tree takes
 the mean arrival of each clock at each corner as the insertion delay of the block's clock pin, so
 that the chip's registers on the block's ports are balanced with the block's port registers. In
-the signed-off database (run of commit 37758ce, runs/2026-12-22-closure.rst) the report gives, in
+the signed-off database of release 1.0.1 (runs/2026-12-22-release-1.0.1.rst) the report gives, in
 ps:
 
 .. list-table::
@@ -310,32 +311,32 @@ ps:
      - slow
      - 5,342
      - 1,855
-     - 2,000
-     - 2,253
-     - 398
+     - 2,004
+     - 2,256
+     - 401
    * - ``clk``
      - fast
      - 5,342
      - 829
-     - 894
+     - 896
      - 1,066
      - 237
    * - ``bc_clk``
      - slow
      - 421
-     - 635
+     - 636
      - 650
-     - 663
-     - 27
+     - 665
+     - 30
    * - ``bc_clk``
      - fast
      - 421
      - 276
      - 286
      - 296
-     - 20
+     - 19
 
-The port registers lie within 89 ps (``clk``) and 9 ps (``bc_clk``) of the mean at the slow
+The port registers lie within 98 ps (``clk``) and 7 ps (``bc_clk``) of the mean at the slow
 corner.
 
 Frames and back channel

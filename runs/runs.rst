@@ -147,3 +147,13 @@ timed. Each row's record is the file named.
      - 0
      - 661,777 um2 cells
      - 2026-12-22-release.rst
+   * - Hand-off views 1.0.1, clean checkout, make signoff
+     - ed8a5df
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.449
+     - 0
+     - +0.045 (fast)
+     - 0
+     - 0
+     - 661,781 um2 cells
+     - 2026-12-22-hand-off-views-1.0.1.rst

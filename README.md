@@ -8,26 +8,26 @@ cycle. It is one flat block in IHP SG13G2 at 133.33 MHz.
 
 <img src="doc/layout.png" width="600" alt="Routed layout, SRAM stacks at the west and east edges">
 
-The design is **signed off** at release 1.0: the sign-off command gives `SIGNOFF PASS` with an
-empty `signoff/pending`, and the project's own checks pass. The figures below are from the run of
-commit 37758ce, a `make signoff` in a clean clone that reused the routed database of the clean
-run of 31e9d76 (the stages before the ECO are unchanged between them), followed by
-`signoff run --record` (runs/2026-12-22-closure.rst). Later commits change only documents,
-records and report scripts. The release run of v1.0 from a clean checkout repeated every figure
-(runs/2026-12-22-release.rst).
+The design is **signed off** at release 1.0.1: the sign-off command gives `SIGNOFF PASS` with an
+empty `signoff/pending`, and the project's own checks pass. The figures below are from the
+release run of tag v1.0.1, a `make signoff` from a clean checkout with an empty build folder
+(runs/2026-12-22-release-1.0.1.rst). Release 1.0.1 changes only the hand-off views and their
+checks. Its routed database and GDS are not byte-identical to those of release 1.0, although
+every flow input is: the detailed placer mirrored one more cell in this run, and every later stage
+follows from that (section Status).
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
 | Throughput | at most 64 cycles a frame | 64.00 | bench `workload` |
 | NAK latency | at most 96 cycles | 86.67 worst | bench `nak_latency` |
 | Video bus latency | exactly 2 cycles | 2 | every bench run |
-| Setup slack, func, slow / typical / fast | >= 0 | +0.515 / +2.429 / +2.835 ns | sign-off `slack` |
-| Hold slack, func, slow / typical / fast | >= 0 | +0.116 / +0.074 / +0.044 ns | sign-off `slack` |
-| Setup / hold slack, shift, slow | >= 0 | +0.995 / +0.291 ns | sign-off `slack` |
-| Port register skew, `clk` / `bc_clk`, slow | at most 0.5 / 0.8 ns | 0.097 / 0.010 ns | sign-off `clocks` |
+| Setup slack, func, slow / typical / fast | >= 0 | +0.449 / +2.428 / +2.835 ns | sign-off `slack` |
+| Hold slack, func, slow / typical / fast | >= 0 | +0.120 / +0.077 / +0.045 ns | sign-off `slack` |
+| Setup / hold slack, shift, slow | >= 0 | +0.876 / +0.291 ns | sign-off `slack` |
+| Port register skew, `clk` / `bc_clk`, slow | at most 0.5 / 0.8 ns | 0.107 / 0.009 ns | sign-off `clocks` |
 | Clock slew at the registers, typical | at most 150 ps | 77 ps | sign-off `clocks` |
 | Slew, capacitance, fanout | kit and SRAM limits | no pin over | sign-off `electrical` |
-| Static IR drop | at most 3% a rail | 0.16% (1.87 mV) on VDD, 0.13% on VSS | sign-off `ir` |
+| Static IR drop | at most 3% a rail | 0.16% (1.89 mV) on VDD, 0.14% on VSS | sign-off `ir` |
 | Power, workload, typical | | 74.5 mW | sign-off `power` |
 | Outline, die area | 2,236,000 to 2,238,800 um2 | 2,237,373 um2 (2,113.92 x 1,058.40 um) | sign-off `goals` |
 | Utilization at RTL freeze | 52% | 52.0% of the scan netlist | floorplan report |
@@ -36,21 +36,24 @@ records and report scripts. The release run of v1.0 from a clean checkout repeat
 | Mutants caught | 85%, and 70% in control | 29 of 30 (96.7%), and 20 of 20 | sign-off `mutants` |
 | Reserved Metal5 tracks, TopMetal2 | no block shape | none (630 tracks, least margin 0.005 um) | `make compliance`, rules 1 and 2 |
 | Chip wire on every reserved track | no DRC error | no Metal5 marker | `make reserved-drc` |
-| Clock trunks | Metal4 and Metal5 only | 0 um below Metal4 of 93,310 um | `make compliance`, rule 3 |
+| Clock trunks | Metal4 and Metal5 only | 0 um below Metal4 of 93,296 um | `make compliance`, rule 3 |
 | Padding of cells with 5 or more signal pins | one site each side | 7,485 cells checked, all padded | `make compliance`, rule 4 |
 | Scan shift through all eight chains | every bit | SCAN PASS | `make scan-sim` |
 | Known outputs after reset, four-state | every control output | XPROP PASS (RTL, proc form, synthesized netlist) | `make xprop-sim` |
-| Cells | about 31,000 planned | 28,966 synthesized, 21,146 logic, 34,944 placed | sign-off `size`, `placement` |
+| Timing models against the flat block, early and late, both modes, three corners | none optimistic, within 20 ps | none optimistic, within 0.01 ps | `make views` |
+| Port slacks with the delivered SDCs against the sign-off's, both modes, three corners | within 20 ps | within 5.9 ps | `make views` |
+| Abstract size | a few MB | 0.49 MB | `make views` |
+| Cells | about 31,000 planned | 28,966 synthesized, 21,146 logic, 34,947 placed | sign-off `size`, `placement` |
 
 The clock report of the flow (`build/flow/reports/6_final_clock.txt`) gives the trees' insertion
 delay and skew, in ps:
 
 | Clock | Corner | Registers | Least | Mean | Largest | Skew |
 |---|---|---|---|---|---|---|
-| `clk` | slow | 5,342 | 1,855 | 2,000 | 2,253 | 398 |
-| `clk` | fast | 5,342 | 829 | 894 | 1,066 | 237 |
-| `bc_clk` | slow | 421 | 635 | 650 | 663 | 27 |
-| `bc_clk` | fast | 421 | 276 | 286 | 296 | 20 |
+| `clk` | slow | 5,342 | 1,855 | 2,004 | 2,256 | 401 |
+| `clk` | fast | 5,342 | 829 | 896 | 1,066 | 237 |
+| `bc_clk` | slow | 421 | 636 | 650 | 665 | 30 |
+| `bc_clk` | fast | 421 | 276 | 286 | 296 | 19 |
 
 ## Status
 
@@ -58,6 +61,13 @@ The RTL was frozen at commit 3990b18 with the outline: a 2,113.92 x 1,058.40 um 
 2,093.76 x 1,035.72 um core. One change followed, for timing (ea82c46): the message FIFO's head
 register also loads the slot of its sequence number decoded to one-hot, which took the decode off
 the slowest path. The bench, coverage and mutants passed on it as before.
+
+The flow does not always repeat itself. On the same `3_3_resize.odb`, scripts and rule files,
+`optimize_mirroring` in the detailed placement stage mirrored 15,418 cells in a rebuild of
+release 1.0 and 15,419 in two clean release runs of 1.0.1 and in 13 reruns of the stage alone, two
+of them with address randomization off. The cause inside the tool
+was not found. Every later stage differs from there, and the sign-off figures moved by up to
+67 ps of setup slack (runs/2026-12-22-release-1.0.1.rst).
 
 Closed:
 - The RTL at full size with the eight SRAMs, the reference model (`model/`) and the Murphi models
@@ -69,10 +79,13 @@ Closed:
 - The full sign-off, the scan shift simulation on the final netlist, the four-state reset
   simulation on the RTL and the synthesized netlist, the compliance report and the reserved-track
   DRC.
-- The hand-off views and their check (`make views`), the pin order (`make pin-order`), and the
-  integration notes.
-- Every check that the project writes was seen to fail on a planted fault
-  (runs/2026-12-22-check-faults.rst, `make check-faults`).
+- The hand-off views and their check (`make views`): standalone SDCs of both modes, early and
+  late timing models of functional and test mode at three corners with the block's derates
+  inside, a compact abstract, and a KLayout read of the delivered GDS for TopMetal2 and the
+  reserved Metal5 tracks. The pin order (`make pin-order`) and the integration notes.
+- Every check that the project writes was seen to fail on a planted fault, the view check and
+  the proc form of the reset simulation alone included (runs/2026-12-22-hand-off-views-1.0.1.rst,
+  `make check-faults`).
 
 Open, and known weaknesses:
 - Mutant 26 (`msg_type` in the message FIFO's head register loses its reset) survives the
@@ -81,12 +94,21 @@ Open, and known weaknesses:
   (tb/test_plan.rst, section Surviving mutants). It stays listed.
 - Max and min RC are the same extraction in the hand-off SPEF, since the kit's extraction rules
   hold one model. Sign-off scales capacitance by 1.12 and 0.88 itself.
-- The timing models carry no derates and give late clock-to-output only
-  (runs/2026-12-22-hand-off-views.rst). The mode SDCs source the sign-off command's port-budget
-  script.
-- The `rtl_proc` run of `make xprop-sim` was never seen to fail alone, because a fault in the RTL
-  stops the target at the `rtl` run first. No project check reads the GDS for TopMetal2 (the
-  compliance report reads the database).
+- `scan_en` reaches the scan enables of the `clk` registers through a chain of about 45 buffers,
+  so the test-mode model asks for 18.04 ns of setup at the slow corner (8.06 ns fast). This fits
+  the 40 ns shift period, and the integration notes give it as a budget, but no check of the
+  block's own sign-off times `scan_en`, since both modes hold it constant. The design is unchanged
+  in this release.
+- The timing models give each clock-to-output at one load and follow the output buffer's slope,
+  underated, at other loads, and they do not depend on the slew at the clock pins.
+- The delivered SDCs count the budgets from one register for every corner, whose arrival lies
+  up to 5.8 ps from that of the register that the sign-off uses at each corner.
+- The abstract's cover makes Metal3 pins reachable only along Metal3 from outside the block, and
+  chip wires on Metal1 to Metal4 that run along the block edge keep the wide-metal spacing from it.
+- The planted fault that only the proc form of the reset simulation shows (`head_valid` without
+  reset) shows only because the reset bench never drives `in_valid`.
+- The flow is not always repeatable: detailed placement gave two results on the same inputs
+  (section Status), so a rebuild may land on either database. Both sign off.
 - Compliance rule 1 passes with 0.005 um of margin at one VSS band.
 - Fast-corner hold is the tightest figure (see the table). The ECO repairs hold with 0.05 ns of
   margin on OpenROAD's extraction.
@@ -94,18 +116,19 @@ Open, and known weaknesses:
 ## Hand-off views
 
 `make views` (also run by `make signoff`) writes them into `build/views/` from the routed
-database and checks them as an integrator would: the LEF and Liberty read as a macro in a small
-top, the reserved Metal5 keep-out and TopMetal2 left free in the LEF, and every port figure of the
-models against the flat block at each corner.
+database and checks them as an integrator would. The integration notes (doc/integration.rst,
+section Hand-off views) say which view goes with which mode and corner, how the clocks and derates
+are set, and what the chip must still check itself.
 
 | View | File |
 |---|---|
 | Layout | `mfec.gds` |
-| Abstract, Metal5 drawn as its real shapes | `mfec.lef` |
-| Timing models, functional mode | `mfec_slow.lib`, `mfec_typical.lib`, `mfec_fast.lib` |
+| Abstract, Metal1 to Metal4 covered except at the pins, Metal5 and TopMetal1 drawn | `mfec.lef` |
+| Timing models, early and late, functional mode | `mfec_func_{slow,typical,fast}_{early,late}.lib` |
+| Timing models, early and late, test mode | `mfec_shift_{slow,typical,fast}_{early,late}.lib` |
 | Parasitics | `mfec.spef` |
-| Netlists without and with physical cells, and with supplies for LVS | `mfec.v`, `mfec_physical.v`, `mfec_lvs.v` |
-| Constraints of each mode | `mfec_func.sdc`, `mfec_shift.sdc` |
+| Netlists with every cell (to go with the SPEF), without physical cells, and with supplies for LVS | `mfec_physical.v`, `mfec.v`, `mfec_lvs.v` |
+| Constraints of each mode, standalone | `mfec_func.sdc`, `mfec_shift.sdc` |
 
 ## Use
 
@@ -127,13 +150,27 @@ the IHP SG13G2 kit in `$PDK_ROOT` and the flow platform files in `$FLOW_HOME`.
 | `make check-faults` | Each project check on a planted fault and on a clean copy |
 | `make mutant-proof` | The proofs that mutant 26 cannot show at a port |
 | `make model` | The Murphi models of the replay protocol |
-| `make scan-sim xprop-sim` | Scan shift through every chain, and the four-state reset simulation |
+| `make scan-sim xprop-sim` | Scan shift through every chain, and the four-state reset simulation (`XPROP_RUNS` picks among `rtl`, `rtl_proc` and `synth`) |
 
 The specification is in `doc/`: `plan.rst` (design, floorplan, budgets), `interface.rst` (ports,
 registers and behaviour), `integration.rst`, `design_review.rst` and `protocol_models.rst`.
 `runs/` holds the table of runs and a record of each.
 
 ## Release notes
+
+1.0.1
+- Hand-off views only. The RTL, the block's constraints, the floorplan and the flow up to the
+  routed ECO are those of 1.0. The routed database and GDS differ from 1.0's by one mirrored cell
+  in detailed placement and what follows from it (section Status).
+- `mfec_func.sdc` and `mfec_shift.sdc` are standalone: the port budgets count from a named
+  reference register, and the clocks are propagated.
+- Early and late Liberty models for each mode and corner, with the block's derates inside, and
+  test-mode models that time `scan_in`, `scan_out`, `scan_en` and `scan_mode`.
+- `mfec.lef` is 0.49 MB in place of 73.9 MB.
+- The views check compares early and late figures with a one-sided bound, the delivered SDCs'
+  port slacks with the sign-off's, pin access in the abstract, and the delivered GDS.
+- `make xprop-sim XPROP_RUNS=rtl_proc` runs the proc form alone, and a planted fault shows it
+  failing where the RTL run passes.
 
 1.0
 - Sign-off of the routed block: `SIGNOFF PASS` with nothing pending, the compliance report's
