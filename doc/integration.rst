@@ -98,7 +98,9 @@ The chip propagates ``clk`` and ``bc_clk`` through the block's own trees. The bl
 are single sinks with the insertion delays of section Clock (mean ``clk`` arrival 2,004 ps slow and
 896 ps fast, ``bc_clk`` 650 ps and 286 ps). Every clock-to-output arc of the models starts at the
 clock pin and includes that insertion delay, and every setup and hold arc is counted against it,
-so the chip adds no latency of its own for the block.
+so the chip adds no latency of its own for the block. The models also give the earliest and latest
+arrival at the block's registers, derated, as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs of each clock pin, which a chip tree builder can take as the pin's insertion delay.
 
 Constraints
 -----------

@@ -157,3 +157,13 @@ timed. Each row's record is the file named.
      - 0
      - 661,781 um2 cells
      - 2026-12-22-hand-off-views-1.0.1.rst
+   * - Release 1.0.1, clean checkout, make signoff, --record, --release
+     - 0fc61f7 (v1.0.1)
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.449
+     - 0
+     - +0.045 (fast)
+     - 0
+     - 0
+     - 661,781 um2 cells
+     - 2026-12-22-release-1.0.1.rst

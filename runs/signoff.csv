@@ -4,16 +4,16 @@ mfec,bench_nak_latency_cycles,86.67
 mfec,bench_traffic_end_ns,61833.8
 mfec,bench_traffic_start_ns,11913.8
 mfec,bench_vbus_latency_cycles,2
-mfec,cell_area_um2,661777
+mfec,cell_area_um2,661781
 mfec,core_area_um2,2.16855e+06
 mfec,die_area_um2,2.23737e+06
 mfec,excepted_endpoints,1578
 mfec,exceptions,11
-mfec,hold_slack_ns,0.043675
+mfec,hold_slack_ns,0.045284
 mfec,max_delays_ns,7.5
 mfec,period_ns,7.5
-mfec,power_mw,74.504
-mfec,setup_slack_ns,0.515459
+mfec,power_mw,74.543
+mfec,setup_slack_ns,0.44862
 mfec,synth_cells,28966
 mfec,timed_endpoints,25334
-mfec,wire_length_um,2.38971e+06
+mfec,wire_length_um,2.39289e+06

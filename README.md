@@ -10,11 +10,13 @@ cycle. It is one flat block in IHP SG13G2 at 133.33 MHz.
 
 The design is **signed off** at release 1.0.1: the sign-off command gives `SIGNOFF PASS` with an
 empty `signoff/pending`, and the project's own checks pass. The figures below are from the
-release run of tag v1.0.1, a `make signoff` from a clean checkout with an empty build folder
-(runs/2026-12-22-release-1.0.1.rst). Release 1.0.1 changes only the hand-off views and their
-checks. Its routed database and GDS are not byte-identical to those of release 1.0, although
-every flow input is: the detailed placer mirrored one more cell in this run, and every later stage
-follows from that (section Status).
+release run of commit 0fc61f7 (tag v1.0.1), a `make signoff` from a clean checkout with an empty
+build folder, which took 52 minutes (runs/2026-12-22-release-1.0.1.rst). Later commits add only
+that record, the layout picture of the run and `runs/signoff.csv`.
+
+Release 1.0.1 changes only the hand-off views and their checks. Its routed database and GDS are
+not byte-identical to those of release 1.0, although every flow input is: the detailed placer
+mirrored one more cell in this run, and every later stage follows from that (section Status).
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -140,8 +142,8 @@ the IHP SG13G2 kit in `$PDK_ROOT` and the flow platform files in `$FLOW_HOME`.
 |---|---|
 | `.ci/run` | The CI test: `make ci` |
 | `make ci` | Model tests, unit benches, sign-off lock, design, bench, coverage and mutants, the flow through placement with its checks, the early sign-off run and the floorplan check |
-| `make` | The flow from RTL to GDS in `build/flow/` (about 12 minutes at 8 threads) |
-| `make signoff` | The flow, the views, the scan shift and reset simulations, the full sign-off, the reserved-track DRC and the compliance report (about 30 minutes at 8 threads) |
+| `make` | The flow from RTL to GDS in `build/flow/` (12 to 20 minutes at 8 threads, depending on what else runs) |
+| `make signoff` | The flow, the views, the scan shift and reset simulations, the full sign-off, the reserved-track DRC and the compliance report (52 minutes at 8 threads in the release run, with other runs beside it) |
 | `make views` | The hand-off views and their check |
 | `make compliance` | The manufacturability compliance report of the routed database |
 | `make reserved-drc` | The kit's Metal5 rules with a test wire on every reserved track |
