@@ -12,7 +12,7 @@ The design is **signed off** at release 1.0.1: the sign-off command gives `SIGNO
 empty `signoff/pending`, and the project's own checks pass. The figures below are from the
 release run of commit 0fc61f7 (tag v1.0.1), a `make signoff` from a clean checkout with an empty
 build folder, which took 52 minutes (runs/2026-12-22-release-1.0.1.rst). Later commits add only
-that record, the layout picture of the run and `runs/signoff.csv`.
+that record, the layout picture of the run, `runs/signoff.csv` and a sentence of the integration notes.
 
 Release 1.0.1 changes only the hand-off views and their checks. Its routed database and GDS are
 not byte-identical to those of release 1.0, although every flow input is: the detailed placer
