@@ -161,3 +161,7 @@ Not run
   on all four edges routed to the compact abstract with no DRC error in 2.6 s, and was not kept.
 - The shift-mode models were not compared with a sign-off figure, because the sign-off's shift
   mode holds ``scan_en`` and ``scan_mode`` constant and times neither.
+- The sign-off's form of the port slacks is timed on the delivered SPEF, the flow's extraction, and
+  not on the sign-off command's own extraction. Both forms therefore differ only in their SDC.
+- The output arrivals of ``write_liberty.tcl`` and ``flat_ports.tcl`` are measured by two copies of
+  the same loop (``duplicates`` lists them), so a fault common to both would not show.
