@@ -287,6 +287,8 @@ is in the window if (n - oldest) mod 256 < count.
   joins the queue, unless a decision takes it at once (case 2 under Frame decisions).
 - Any other ACK or NAK is dropped and counts in MSG_DROPPED. So is every ACK and NAK taken during
   the quiet time after a restart.
+- A NAK dropped because its frame is already queued as an unacknowledged entry also counts in
+  NAK_DUPLICATE (from release 1.1).
 
 Frame decisions
 ---------------
@@ -366,7 +368,8 @@ Registers
 =========
 
 The registers are 32 bits at word addresses 0x00 to 0x3F. They are written by WRITE packets and
-read on the management read port. Every register resets with ``rst_n``.
+read on the management read port. Every register resets with ``rst_n``. Registers 0x00 to 0x0D
+exist from release 1.1. Releases 1.0 and 1.0.1 end at 0x0C and read 0x0D as 0.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +447,12 @@ read on the management read port. Every register resets with ``rst_n``.
      - RW
      - 0x00000000
      - [15:0] escape words inserted
-   * - 0x0D to 0x3F
+   * - 0x0D
+     - NAK_DUPLICATE
+     - RW
+     - 0x00000000
+     - [15:0] NAKs dropped as already queued, from release 1.1
+   * - 0x0E to 0x3F
      -
      -
      - 0x00000000
@@ -506,7 +514,7 @@ Requests that meet
    * - NAK at a decision edge, with an entry in the window queued
      - Checked against the queue from before the edge, including the entry that the decision
        takes. A NAK for that entry's frame is dropped as already queued and counted in
-       MSG_DROPPED. Any other accepted NAK joins the tail of the queue.
+       MSG_DROPPED and NAK_DUPLICATE. Any other accepted NAK joins the tail of the queue.
    * - NAK at a decision edge, with no entry in the window queued
      - Replayed by that decision (case 2 under Frame decisions) and not queued.
    * - NAK for the frame being replayed, after its decision edge
@@ -550,16 +558,16 @@ at least 8 ``bc_clk`` cycles.
    * - Reset
      - Outcome
    * - ``rst_n`` alone
-     - In reset ``in_ready``, ``phy_data``, ``phy_sof`` and ``reg_rdata`` are 0, and the
-       registers return to their reset values (FILL to 0x00). The video bus runs on. From R a
-       quiet time of 1,280 cycles (20 frame times) follows. ``phy_data`` and ``phy_sof`` stay 0
-       through edge R+1,280, every ACK and NAK is dropped and counted in MSG_DROPPED, register
-       writes are applied, and STATUS[16] is 1. ``in_ready`` rises at R+1 and the FIFO takes words.
-       Messages in the message FIFO at R are discarded without being counted. The first frame
-       after the quiet time is live with sequence 0, and its word 0 is on ``phy_data`` by edge
+     - In reset ``in_ready``, ``phy_data``, ``phy_sof`` and ``reg_rdata`` are 0, and the registers
+       return to their reset values (FILL to 0x00). The video bus runs on. From R a quiet time of
+       1,280 cycles (20 frame times) follows. ``phy_data`` and ``phy_sof`` stay 0 through edge
+       R+1,280, every ACK and NAK is dropped and counted in MSG_DROPPED but not in NAK_DUPLICATE,
+       register writes are applied, and STATUS[16] is 1. ``in_ready`` rises at R+1 and the FIFO
+       takes words. Messages in the message FIFO at R are discarded without being counted. The first
+       frame after the quiet time is live with sequence 0, and its word 0 is on ``phy_data`` by edge
        R+1,290. Packets with a byte taken while the ``clk`` domain was in reset are dropped. An
-       ``rst_n`` asserted during the quiet time is a new reset. The quiet time starts again from
-       its own R, and the sequence restarts at 0 once, after the last quiet time.
+       ``rst_n`` asserted during the quiet time is a new reset. The quiet time starts again from its
+       own R, and the sequence restarts at 0 once, after the last quiet time.
    * - ``bc_rst_n`` alone
      - Back-channel bytes are ignored in reset. After the release the parser drops every byte up
        to and including the first ``bc_last``, so the first packet after the release is lost even

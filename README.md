@@ -74,8 +74,8 @@ was not found. Every later stage differs from there, and the sign-off figures mo
 Closed:
 - The RTL at full size with the eight SRAMs, the reference model (`model/`) and the Murphi models
   of the replay protocol (`make model`, outside CI).
-- The top-level bench (eleven runs) and the unit benches, on the RTL and, inside sign-off, on the
-  synthesized and final netlists.
+- The top-level bench (eleven runs at the frozen level, `signoff/mfec.toml`) and the unit benches,
+  on the RTL and, inside sign-off, on the synthesized and final netlists.
 - The flow from RTL to GDS with scan chains, clock tree, clock trunks on Metal4 and Metal5 only,
   repair at global route, and a routed ECO stage (`5_4_eco`) that `make` runs.
 - The full sign-off, the scan shift simulation on the final netlist, the four-state reset
