@@ -27,18 +27,30 @@ ci: model-test unit-bench
 	$(MAKE) place
 	signoff run signoff/mfec.toml --early $(FLOW_RESULTS)/3_4_place_detail.odb --out build/signoff/early -j 8
 	$(MAKE) flow-check
+	$(MAKE) eco1-model-test eco1-unit-bench eco1-synth
+	signoff run signoff/mfec_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco1 -j 8
+	signoff run signoff/mfec_eco1.toml --early $(ECO1_RESULTS)/1_synth.v --out build/signoff/early-eco1 -j 8
 
 # FULL SIGN-OFF
 # The project's own checks of what the command does not measure follow it
-signoff: gds scan-sim xprop-sim views
+# Both levels, each with its own checks. The ECO level starts from the frozen level's final
+# database, and with make -j 2 it is built while the frozen level is signed off.
+.PHONY: signoff-mfec signoff-eco1
+signoff: signoff-mfec signoff-eco1
+
+signoff-mfec: gds scan-sim xprop-sim views pin-order
 	signoff run signoff/mfec.toml -j 8
 	$(MAKE) reserved-drc compliance
+
+signoff-eco1: eco1-checks
+	signoff run signoff/mfec_eco1.toml -j 8
 include flow/checks/compliance.mk
 include flow/checks/reserved_drc.mk
 include flow/checks/exception_count.mk
 include flow/views.mk
 include tests/mutants/mutants.mk
 include tests/faults/faults.mk
+include eco/eco1/eco1.mk
 
 # PIN ORDER
 .PHONY: pin-order
