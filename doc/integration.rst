@@ -62,6 +62,14 @@ Hand-off views
 (``build/views/views_check.txt``). Scratch files stay in ``build/views/work/`` and are not part of
 the hand-off.
 
+Release 1.1 adds register 0x0D (NAK_DUPLICATE) by a functional ECO on the routed block of
+release 1.0.1. Its views are written the same way into ``build/eco1/views/`` by ``make
+eco1-checks`` (also run by ``make signoff``), from the ECO's database, and those are the views of
+release 1.1. The ECO keeps the ports, the pin shapes and the outline, and ``make eco1-compare``
+compares the 1.1 abstract and pin table with those of 1.0.1 line by line, so the chip floorplan
+needs no change. The timing models, the SPEF, the netlists and the SDCs' reference registers are
+the ECO's own and replace those of 1.0.1.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60

@@ -5,7 +5,8 @@
 # see these rules: there the ECO's synthesis rule would call itself.
 ifeq ($(FLOW_DIR),build/flow)
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-unit-bench eco1-model-test eco1-checks eco1-xprop eco1-compare
+.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-unit-bench eco1-model-test eco1-checks eco1-xprop eco1-compare \
+  eco1-frozen-table
 
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
@@ -104,12 +105,19 @@ $(ECO1_STAMPS)/5_4_eco.md5: flow/scripts/eco_extract.tcl eco/eco1/repair.tcl eco
   $(FLOW_RULE_FILES) $(ECO1_RESULTS)/eco1_antenna.odb FORCE
 	$(flow_stamp)
 
-$(ECO1_RESULTS)/5_4_eco.odb: $(ECO1_STAMPS)/5_4_eco.md5
-	ln -sfn eco1_antenna.odb $(ECO1_RESULTS)/5_3_route_detail.odb
-	$(call eco1_step,5_4_eco_extract,env $(ECO1_ENV) $(FLOW_OPENROAD) flow/scripts/eco_extract.tcl)
-	$(call eco1_step,5_4_eco,env $(ECO1_ENV) $(FLOW_OPENROAD) eco/eco1/repair.tcl)
-	$(call eco1_step,5_4_eco_antenna,env $(ECO1_ENV) ECO_ANTENNA_IN=5_4_eco_routed.odb ECO_ANTENNA_OUT=5_4_eco.odb \
+# One round of repair on the extracted wires. A second round made the worst setup slack worse
+# (+0.190 to -0.597 ns in the flow's timing), since repair sees no parasitics on the nets it makes.
+define eco1_repair_round
+	ln -sfn $(2) $(ECO1_RESULTS)/5_3_route_detail.odb
+	$(call eco1_step,5_4_eco_extract_$(1),env $(ECO1_ENV) $(FLOW_OPENROAD) flow/scripts/eco_extract.tcl)
+	$(call eco1_step,5_4_eco_$(1),env $(ECO1_ENV) $(FLOW_OPENROAD) eco/eco1/repair.tcl)
+	cp $(ECO1_REPORTS)/5_4_eco.txt $(ECO1_REPORTS)/5_4_eco_$(1).txt
+	$(call eco1_step,5_4_eco_antenna_$(1),env $(ECO1_ENV) ECO_ANTENNA_IN=5_4_eco_routed.odb ECO_ANTENNA_OUT=5_4_eco.odb \
 	  $(FLOW_OPENROAD) eco/eco1/antenna.tcl)
+endef
+
+$(ECO1_RESULTS)/5_4_eco.odb: $(ECO1_STAMPS)/5_4_eco.md5
+	$(call eco1_repair_round,round1,eco1_antenna.odb)
 
 $(ECO1_STAMPS)/6_final.md5: flow/scripts/final.tcl flow/checks/clock_report.tcl $(FLOW_LOAD) $(FLOW_RULE_FILES) \
   $(ECO1_RESULTS)/5_4_eco.odb FORCE
@@ -137,7 +145,7 @@ ECO1_MAKE := $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_FLOW) RTL_FILES="$(ECO
 
 eco1-checks: eco1 eco1-xprop $(VIEWS_DIR)/views_check.txt pin-order
 	$(ECO1_MAKE) scan-sim xprop-sim compliance reserved-drc views pin-order
-	$(MAKE) --no-print-directory eco1-compare
+	$(MAKE) --no-print-directory eco1-compare eco1-frozen-table
 
 # The reset simulation also runs on the ECO's final netlist
 eco1-xprop: XPROP_DIR := $(ECO1_DIR)/xprop
@@ -146,6 +154,15 @@ eco1-xprop: $(ECO1_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory SCAN_DIR=$(ECO1_DIR)/scan $(ECO1_DIR)/scan/sg13g2_stdcell_qdelay.v
 	@mkdir -p $(XPROP_DIR)
 	$(call xprop_run,final,$(ECO1_RESULTS)/6_final.v)
+
+# The committed [frozen] table names exactly the cells that this build removed and moved
+eco1-frozen-table: $(ECO1_RESULTS)/6_final.odb $(ECO1_DIFF)/summary.json
+	python3 eco/eco1/frozen_table.py --frozen-def $(FLOW_RESULTS)/6_final.def --eco-def $(ECO1_RESULTS)/6_final.def \
+	  --summary $(ECO1_DIFF)/summary.json --start $(FLOW_RESULTS)/6_final.odb --out $(ECO1_DIR)/frozen.toml
+	@diff -q $(ECO1_DIR)/frozen.toml signoff/mfec_eco1.frozen.toml > /dev/null || { diff $(ECO1_DIR)/frozen.toml \
+	  signoff/mfec_eco1.frozen.toml | head -n 20; echo "eco1-frozen-table: FAIL: signoff/mfec_eco1.frozen.toml differs \
+	  from this build's (copy $(ECO1_DIR)/frozen.toml over it after reading the difference)"; exit 1; }
+	@echo "eco1-frozen-table: PASS"
 
 # The abstract and the pin order of the ECO equal those of the frozen design
 eco1-compare:

@@ -464,6 +464,38 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# REPAIR ON PLACEMENT
+# The new cells are sized and buffered on placement parasitics before they are routed, since
+# repair on the extracted wires sees no parasitics on the nets that it makes. Setup repair holds
+# the frozen cells, so that only the patch changes.
+# Fanout, slew and capacitance are repaired with every cell free, since a held load pin stops the
+# buffering (RSZ-3006), and only the nets that the cones load break those limits. The fanout
+# buffers that the repair stage put on them without parasitics otherwise cost 0.5 ns.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+set_dont_touch [get_cells *]
+foreach inst [$block getInsts] {
+  if {![dict exists $before_cells [$inst getName]]} { unset_dont_touch [sta::find_instance [$inst getName]] }
+}
+repair_timing -setup -setup_margin 0.35 -repair_tns 100 -max_passes 20
+unset_dont_touch [get_cells *]
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new $inst]} continue
+  if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+report_worst_paths $reports_dir/eco1_patch_paths.txt 10
+note "patch: [llength [$block getInsts]] cells after repair on placement"
+
 # SCAN
 # The new flops join the clk chain whose register-file flop lies nearest to them, as one run
 # ordered by nearest neighbour, after that flop. The chain report is rewritten with them.
