@@ -167,3 +167,13 @@ timed. Each row's record is the file named.
      - 0
      - 661,781 um2 cells
      - 2026-12-22-release-1.0.1.rst
+   * - ECO 1 (NAK_DUPLICATE), level mfec_eco1
+     - cf2ec87
+     - sign-off, goals and record missed
+     - +0.118
+     - 0
+     - +0.044 (fast)
+     - 
+     - 0
+     - 668,677 um2, 35,632 placed cells
+     - 2026-12-22-eco1.rst

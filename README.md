@@ -14,6 +14,28 @@ release run of commit 0fc61f7 (tag v1.0.1), a `make signoff` from a clean checko
 build folder, which took 52 minutes (runs/2026-12-22-release-1.0.1.rst). Later commits add only
 that record, the layout picture of the run, `runs/signoff.csv` and a sentence of the integration notes.
 
+Release 1.1, which adds register 0x0D (NAK_DUPLICATE) by a functional ECO on the 1.0.1 layout,
+is **not signed off**. The sign-off run of level `mfec_eco1` on the ECO's database passed 29
+checks, `slack`, `equiv`, `frozen`, `drc` and `lvs` among them, and missed two of the ECO's own
+goals (cells moved, nets rerouted). The 1.1 abstract differs from 1.0.1's on Metal5, and the reset
+simulation of the final netlist fails on `scan_out[0]` (section Status). No clean `make signoff`
+of both levels has run. The 1.1 figures come from the ECO's stages run one by one at commit
+cf2ec87 on this machine's build of 1.0.1 (runs/2026-12-22-eco1.rst):
+
+| Target | Specification | 1.1 (ECO run) | Check |
+|---|---|---|---|
+| Setup slack, func, slow / typical / fast | >= 0 | +0.118 / +2.425 / +2.833 ns | sign-off `slack` |
+| Hold slack, func, slow / typical / fast | >= 0 | +0.116 / +0.074 / +0.044 ns | sign-off `slack` |
+| `reg_rdata` output setup, slow | >= 0 | +2.478 ns | sign-off `slack` |
+| Port register skew, `clk`, slow | at most 0.5 ns | 0.102 ns | sign-off `clocks` |
+| Static IR drop, VDD | at most 3% | 0.16% (1.88 mV) | sign-off `ir` |
+| Power, workload, typical | | 74.65 mW | sign-off `power` |
+| Cell area | | 668,677 um2 (1.0.1: 661,781) | sign-off `placement` |
+| DRC, LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but listed exceptions | 338 cells removed, 1 moved, 16 sinks added, all listed | sign-off `frozen` |
+| Cells added / removed / moved, nets rerouted | at most 1,125 / 420 / 0 / 1,800 | 1,022 / 338 / **1** / **2,138** | sign-off `goals` |
+| Pin table, abstract | equal to 1.0.1 | pins equal, **abstract differs on Metal5** | `make eco1-compare` |
+
 Release 1.0.1 changes only the hand-off views and their checks. Its routed database and GDS are
 not byte-identical to those of release 1.0, although every flow input is: the detailed placer
 mirrored one more cell in this run, and every later stage follows from that (section Status).
@@ -89,7 +111,28 @@ Closed:
   the proc form of the reset simulation alone included (runs/2026-12-22-hand-off-views-1.0.1.rst,
   `make check-faults`).
 
+- Release 1.1's ECO (`eco/eco1/`): patches of the RTL, model, benches and test plan applied to a
+  copy, resynthesis with the frozen settings, the cones of the 16 new and 16 changed registers
+  copied into the routed database with the frozen cells locked, dead logic swept, scan and clock
+  joined, the touched nets routed, repaired and antenna-fixed, and the frozen flow's final stage.
+  The level `mfec_eco1` passes bench (twelve runs), coverage, mutants, equivalence against the
+  resynthesized netlist, timing, DRC and LVS; compliance, reserved-track DRC, scan shift, the
+  reset simulations of the RTL and the resynthesized netlist, and the 1.1 views check pass.
+
 Open, and known weaknesses:
+- Release 1.1 is not signed off. `signoff/pending` lists the two missed ECO goals (1 frozen cell
+  moved, 2,138 nets rerouted against 1,800), the abstract's three Metal5 shapes that differ from
+  1.0.1's (the ECO routes on Metal2 to Metal5; Metal2 to Metal4 should keep it), and the reset
+  simulation of the final netlist, in which `scan_out[0]` is unknown after reset because chain 0
+  ends on a register without reset. No clean `make signoff` of both levels has run, so the ECO's
+  make rules have not run end to end; its stages were run one by one with the same scripts.
+- The ECO's repair after routing works on extracted wires, which give the nets that it makes no
+  parasitics: a second round took the flow's setup slack from +0.190 to -0.597 ns, so it runs
+  once. `repair_antennas` crashed the router in the routing sessions of the patched database, so
+  antenna repair runs in sessions of its own (`eco/eco1/antenna.tcl`).
+- The [frozen] table names the cells that this build removed. A rebuild that lands on the other
+  detailed placement may name repair buffers differently; `make eco1-frozen-table` then fails and
+  shows the difference.
 - Mutant 26 (`msg_type` in the message FIFO's head register loses its reset) survives the
   sign-off's mutant run. It is equivalent at every port: `make mutant-proof` proves that the two
   registers are equal whenever `msg_valid` is high and that every reader is unchanged
@@ -141,9 +184,9 @@ the IHP SG13G2 kit in `$PDK_ROOT` and the flow platform files in `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `.ci/run` | The CI test: `make ci` |
-| `make ci` | Model tests, unit benches, sign-off lock, design, bench, coverage and mutants, the flow through placement with its checks, the early sign-off run and the floorplan check |
+| `make ci` | Model tests, unit benches, sign-off lock, design, bench, coverage and mutants, the flow through placement with its checks, the early sign-off run and the floorplan check; then the same for level `mfec_eco1` on the patched sources, with its early run on the resynthesized netlist |
 | `make` | The flow from RTL to GDS in `build/flow/` (12 to 20 minutes at 8 threads, depending on what else runs) |
-| `make signoff` | The flow, the views, the scan shift and reset simulations, the full sign-off, the reserved-track DRC and the compliance report (52 minutes at 8 threads in the release run, with other runs beside it) |
+| `make signoff` | Both levels: the flow, the views, the scan shift and reset simulations, the full sign-off, the reserved-track DRC and the compliance report (52 minutes for `mfec` in the 1.0.1 release run), then the ECO, its checks and the sign-off of `mfec_eco1`; `make -j 2 signoff` builds the ECO while `mfec` is signed off |
 | `make views` | The hand-off views and their check |
 | `make compliance` | The manufacturability compliance report of the routed database |
 | `make reserved-drc` | The kit's Metal5 rules with a test wire on every reserved track |
@@ -152,6 +195,8 @@ the IHP SG13G2 kit in `$PDK_ROOT` and the flow platform files in `$FLOW_HOME`.
 | `make check-faults` | Each project check on a planted fault and on a clean copy |
 | `make mutant-proof` | The proofs that mutant 26 cannot show at a port |
 | `make model` | The Murphi models of the replay protocol |
+| `make eco1` | Release 1.1's ECO on the frozen final database, into `build/eco1/` |
+| `make eco1-checks` | The ECO's own checks: scan, reset simulations, compliance, reserved-track DRC, views, pin table, comparison with 1.0.1 and the frozen table |
 | `make scan-sim xprop-sim` | Scan shift through every chain, and the four-state reset simulation (`XPROP_RUNS` picks among `rtl`, `rtl_proc` and `synth`) |
 
 The specification is in `doc/`: `plan.rst` (design, floorplan, budgets), `interface.rst` (ports,
@@ -159,6 +204,12 @@ registers and behaviour), `integration.rst`, `design_review.rst` and `protocol_m
 `runs/` holds the table of runs and a record of each.
 
 ## Release notes
+
+1.1 (not signed off, no tag)
+- Register 0x0D, NAK_DUPLICATE, counts the NAKs dropped because their frame is already queued
+  (doc/interface.rst). Made as a functional ECO on the 1.0.1 layout: `eco/eco1/` and level
+  `mfec_eco1`. Ports, pin order and outline are unchanged. The abstract differs on Metal5 and is
+  listed as open.
 
 1.0.1
 - Hand-off views only. The RTL, the block's constraints, the floorplan and the flow up to the
