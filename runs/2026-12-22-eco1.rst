@@ -268,7 +268,9 @@ Run on the ECO's database through the frozen make targets with the ECO's folder
        ECO's nets on Metal2 to Metal4 should keep the abstract as it was.
 
 ``eco/eco1/compare_views.py`` compares the abstracts line by line without comments, and the
-pin tables without their generated first line. Besides the three shapes it reports polygons that
+pin tables without their generated first line. It was seen to fail on the real difference above.
+``make eco1-frozen-table`` was seen to fail with one name deleted from the committed table and to
+pass on the table as committed. Besides the three shapes it reports polygons that
 only changed order in the file.
 
 Not done
@@ -276,4 +278,9 @@ Not done
 
 - No clean ``make signoff`` of both levels has run; the figures above come from the stages run one
   by one on this machine's build.
-- The ECO's own checks and the ``--early`` run in CI were not timed in a CI run yet.
+- No whole sign-off run of ``mfec_eco1`` has been made since the pending rows and the record rows
+  were added. A run of ``frozen``, ``goals`` and ``record`` alone shows both goal misses as open.
+- The ECO's ``--early`` run in CI fails ``exceptions`` on the synthesized netlist (the
+  ``scan_out`` false path matches nothing while the chains are unstitched); it stands in
+  ``signoff/pending`` as a ``tool:`` row, and the whole run's ``exceptions`` on the routed ECO
+  database passes.

@@ -160,8 +160,8 @@ eco1-frozen-table: $(ECO1_RESULTS)/6_final.odb $(ECO1_DIFF)/summary.json
 	python3 eco/eco1/frozen_table.py --frozen-def $(FLOW_RESULTS)/6_final.def --eco-def $(ECO1_RESULTS)/6_final.def \
 	  --summary $(ECO1_DIFF)/summary.json --start $(FLOW_RESULTS)/6_final.odb --out $(ECO1_DIR)/frozen.toml
 	@diff -q $(ECO1_DIR)/frozen.toml signoff/mfec_eco1.frozen.toml > /dev/null || { diff $(ECO1_DIR)/frozen.toml \
-	  signoff/mfec_eco1.frozen.toml | head -n 20; echo "eco1-frozen-table: FAIL: signoff/mfec_eco1.frozen.toml differs \
-	  from this build's (copy $(ECO1_DIR)/frozen.toml over it after reading the difference)"; exit 1; }
+	  signoff/mfec_eco1.frozen.toml | head -n 20; echo "eco1-frozen-table: FAIL: the committed table differs from this build's"; \
+	  exit 1; }
 	@echo "eco1-frozen-table: PASS"
 
 # The abstract and the pin order of the ECO equal those of the frozen design
