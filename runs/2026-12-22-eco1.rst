@@ -273,6 +273,14 @@ pin tables without their generated first line. It was seen to fail on the real d
 pass on the table as committed. Besides the three shapes it reports polygons that
 only changed order in the file.
 
+CI
+--
+
+``.ci/run`` on a clean clone of d80f343, with an empty ``HOME``, passed in 585 s. It now adds the
+ECO's model tests and unit benches, its resynthesis, the ECO level's lock, design, bench, coverage
+and mutants, and its ``--early`` run on the resynthesized netlist, which ends SIGNOFF PARTIAL with
+``exceptions`` open on the ``tool:`` row.
+
 Not done
 --------
 
