@@ -43,6 +43,7 @@ signoff-mfec: gds scan-sim xprop-sim views pin-order
 	$(MAKE) reserved-drc compliance
 
 signoff-eco1: eco1-checks
+	$(MAKE) --no-print-directory eco1-check-faults
 	signoff run signoff/mfec_eco1.toml -j 8
 include flow/checks/compliance.mk
 include flow/checks/reserved_drc.mk

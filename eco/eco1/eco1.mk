@@ -6,7 +6,7 @@
 ifeq ($(FLOW_DIR),build/flow)
 
 .PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-unit-bench eco1-model-test eco1-checks eco1-xprop eco1-compare \
-  eco1-frozen-table
+  eco1-frozen-table eco1-check-faults
 
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
@@ -156,18 +156,25 @@ eco1-xprop: $(ECO1_RESULTS)/6_final.odb
 	$(call xprop_run,final,$(ECO1_RESULTS)/6_final.v)
 
 # The committed [frozen] table names exactly the cells that this build removed and moved
+ECO1_FROZEN_TABLE ?= signoff/mfec_eco1.frozen.toml
 eco1-frozen-table: $(ECO1_RESULTS)/6_final.odb $(ECO1_DIFF)/summary.json
 	python3 eco/eco1/frozen_table.py --frozen-def $(FLOW_RESULTS)/6_final.def --eco-def $(ECO1_RESULTS)/6_final.def \
 	  --summary $(ECO1_DIFF)/summary.json --start $(FLOW_RESULTS)/6_final.odb --out $(ECO1_DIR)/frozen.toml
-	@diff -q $(ECO1_DIR)/frozen.toml signoff/mfec_eco1.frozen.toml > /dev/null || { diff $(ECO1_DIR)/frozen.toml \
-	  signoff/mfec_eco1.frozen.toml | head -n 20; echo "eco1-frozen-table: FAIL: the committed table differs from this build's"; \
+	@diff -q $(ECO1_DIR)/frozen.toml $(ECO1_FROZEN_TABLE) > /dev/null || { diff $(ECO1_DIR)/frozen.toml \
+	  $(ECO1_FROZEN_TABLE) | head -n 20; echo "eco1-frozen-table: FAIL: the committed table differs from this build's"; \
 	  exit 1; }
 	@echo "eco1-frozen-table: PASS"
 
 # The abstract and the pin order of the ECO equal those of the frozen design
 eco1-compare:
-	python3 eco/eco1/compare_views.py --frozen-lef $(VIEWS_DIR)/mfec.lef --eco-lef $(ECO1_DIR)/views/mfec.lef \
+	$(PYTHON_EXE) eco/eco1/compare_views.py --frozen-lef $(VIEWS_DIR)/mfec.lef --eco-lef $(ECO1_DIR)/views/mfec.lef \
 	  --frozen-pins $(FLOW_REPORTS)/pin_order.rst --eco-pins $(ECO1_REPORTS)/pin_order.rst \
 	  --report $(ECO1_REPORTS)/views_compare.txt
+
+
+# The comparison and the table check, each on planted inputs
+eco1-check-faults: $(VIEWS_DIR)/mfec.lef $(FLOW_REPORTS)/pin_order.rst
+	PYTHON_EXE=$(PYTHON_EXE) eco/eco1/check_faults.sh $(VIEWS_DIR)/mfec.lef $(FLOW_REPORTS)/pin_order.rst $(ECO1_RESULTS) \
+	  $(ECO1_DIR)/check_faults
 
 endif

@@ -464,38 +464,6 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# REPAIR ON PLACEMENT
-# The new cells are sized and buffered on placement parasitics before they are routed, since
-# repair on the extracted wires sees no parasitics on the nets that it makes. Setup repair holds
-# the frozen cells, so that only the patch changes.
-# Fanout, slew and capacitance are repaired with every cell free, since a held load pin stops the
-# buffering (RSZ-3006), and only the nets that the cones load break those limits. The fanout
-# buffers that the repair stage put on them without parasitics otherwise cost 0.5 ns.
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-set_dont_touch [get_cells *]
-foreach inst [$block getInsts] {
-  if {![dict exists $before_cells [$inst getName]]} { unset_dont_touch [sta::find_instance [$inst getName]] }
-}
-repair_timing -setup -setup_margin 0.35 -repair_tns 100 -max_passes 20
-unset_dont_touch [get_cells *]
-remove_fillers
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $is_new $inst]} continue
-  if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-report_worst_paths $reports_dir/eco1_patch_paths.txt 10
-note "patch: [llength [$block getInsts]] cells after repair on placement"
-
 # SCAN
 # The new flops join the clk chain whose register-file flop lies nearest to them, as one run
 # ordered by nearest neighbour, after that flop. The chain report is rewritten with them.
@@ -561,6 +529,78 @@ foreach inst $order {
 [$next findITerm SCD] disconnect
 [$next findITerm SCD] connect $scan_net
 dict set chains $insert_chain [linsert $names [expr {$index + 1}] {*}[lmap inst $order { plain_name [$inst getName] }]]
+# CHAIN ENDS
+# A chain that ends on a register without reset leaves its scan output unknown after reset in
+# functional mode, where the RTL holds it at 0: the reset simulation of the final netlist failed
+# on scan_out[0] so. Such a chain ends instead on the register with a reset, and not in a
+# synchronizer, that lies nearest to its last register, from its own chain where it has one and
+# else from another chain of its clock (chain 7 is the bc_clk chain). That register leaves its
+# place, where its neighbours join up, takes the old last register's output at its scan input,
+# and drives the scan output's buffer.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} { error "[$inst getName] has no net at RESET_B" }
+  set driver [driver_of $net]
+  if {$driver eq ""} { error "the reset net [$net getName] of [$inst getName] has no driver" }
+  return [expr {![string match *tie* [[$driver getMaster] getName]]}]
+}
+proc input_iterm {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { lappend found $iterm } }
+  if {[llength $found] != 1} { error "[$inst getName] has [llength $found] signal inputs, not one" }
+  return [lindex $found 0]
+}
+set moved_ends {}
+foreach chain [lsort -integer [dict keys $chains]] {
+  set names [dict get $chains $chain]
+  set last [$block findInst [db_name [lindex $names end]]]
+  if {$last eq "NULL"} { error "chain $chain's last register [lindex $names end] is not in the layout" }
+  if {[has_reset $last]} continue
+  set best_distance inf
+  dict for {other other_names} $chains {
+    if {($other == 7) != ($chain == 7)} continue
+    set index 0
+    foreach name $other_names {
+      incr index
+      if {$index == 1 || $index == [llength $other_names] || [string match *sync* $name]} continue
+      set inst [$block findInst [db_name $name]]
+      if {$inst eq "NULL"} { error "chain flop $name is not in the layout" }
+      if {[dict exists $is_new $inst] || ![has_reset $inst]} continue
+      set length [distance [inst_center $last] [inst_center $inst]]
+      if {$other != $chain} { set length [expr {$length + 1e12}] }
+      if {$length < $best_distance} {
+        set best_distance $length
+        set best [list $other [expr {$index - 1}] $inst]
+      }
+    }
+  }
+  if {$best_distance == inf} { error "chain $chain ends on [lindex $names end], which has no reset, and no register can end it" }
+  lassign $best from index end_inst
+  set from_names [dict get $chains $from]
+  set previous [$block findInst [db_name [lindex $from_names [expr {$index - 1}]]]]
+  set next [$block findInst [db_name [lindex $from_names [expr {$index + 1}]]]]
+  set end_q [[$end_inst findITerm Q] getNet]
+  if {[[$next findITerm SCD] getNet] ne $end_q || [[$end_inst findITerm SCD] getNet] ne [[$previous findITerm Q] getNet]} {
+    error "chain $from is not stitched through [$end_inst getName] as the chain report says"
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL"} { error "no port scan_out\[$chain\]" }
+  set buffer [driver_of [$port getNet]]
+  set buffer_in [input_iterm $buffer]
+  if {[driver_of [$buffer_in getNet]] ne $last} { error "scan_out\[$chain\] is not buffered from [$last getName]" }
+  [$next findITerm SCD] disconnect
+  [$next findITerm SCD] connect [[$previous findITerm Q] getNet]
+  [$end_inst findITerm SCD] disconnect
+  [$end_inst findITerm SCD] connect [[$last findITerm Q] getNet]
+  $buffer_in disconnect
+  $buffer_in connect $end_q
+  set end_name [lindex $from_names $index]
+  dict set chains $from [lreplace $from_names $index $index]
+  dict lappend chains $chain $end_name
+  lappend moved_ends "chain $chain now ends on $end_name from chain $from (was [lindex $names end], [format %.1f [expr {fmod($best_distance, 1e12) / $dbu}]] um away)"
+}
+foreach line $moved_ends { note "scan: $line" }
+
 set lengths_after [lmap chain [lsort -integer [dict keys $chains]] { llength [dict get $chains $chain] }]
 set out [open $reports_dir/scan_chains.txt w]
 puts $out "chain position instance"
@@ -572,6 +612,42 @@ close $out
 note "scan: [llength $order] flops join chain $insert_chain after $insert_after"
 note "scan: chain lengths before $lengths_before"
 note "scan: chain lengths after  $lengths_after"
+
+# REPAIR ON PLACEMENT
+# The new cells are sized and buffered on placement parasitics before they are routed, since
+# repair on the extracted wires sees no parasitics on the nets that it makes. Setup repair holds
+# the frozen cells, so that only the patch changes. Its margin of 0.75 ns covers what routing on
+# Metal2 to Metal4 took from the new counter's carry path (+0.39 ns at placement, +0.03 ns on the
+# extracted wires with a margin of 0.35 here), so that the repair round after routing has little
+# left to do: there, the setup repair's first cell swap crashed the tool (GlobalRouter::addDirtyNet)
+# on this database.
+# Fanout, slew and capacitance are repaired with every cell free, since a held load pin stops the
+# buffering (RSZ-3006), and only the nets that the cones load break those limits. The fanout
+# buffers that the repair stage put on them without parasitics otherwise cost 0.5 ns.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+set_dont_touch [get_cells *]
+foreach inst [$block getInsts] {
+  if {![dict exists $before_cells [$inst getName]]} { unset_dont_touch [sta::find_instance [$inst getName]] }
+}
+repair_timing -setup -setup_margin 0.75 -repair_tns 100 -max_passes 20
+unset_dont_touch [get_cells *]
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new $inst]} continue
+  if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+report_worst_paths $reports_dir/eco1_patch_paths.txt 10
+note "patch: [llength [$block getInsts]] cells after repair on placement"
 
 # NETS TO ROUTE
 set touched {}
@@ -613,7 +689,9 @@ foreach net $touched {
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_routing_layers -signal Metal2-Metal5 -clock [join $trunk_layers -]
+# The patch's nets stay below Metal5, whose wires the abstract draws one by one, so that the
+# abstract that the chip's floorplan uses gains no shape there
+set_routing_layers -signal Metal2-Metal4 -clock [join $trunk_layers -]
 foreach net $touched {
   grt::add_net_to_route $net
 }
@@ -624,6 +702,13 @@ detailed_route -output_drc $reports_dir/eco1_patch_drc.rpt -save_guide_updates -
 # are only counted here and antenna.tcl mends them in a session of its own
 note "patch: [check_antennas -report_file $reports_dir/eco1_patch_antenna.txt] antenna violations after routing"
 global_connect
+
+# The frozen design's cells, which the repair round holds in its setup repair
+set out [open $results_dir/eco1_frozen_cells.txt w]
+foreach name [lsort [dict keys $before_cells]] {
+  if {[$block findInst $name] ne "NULL"} { puts $out $name }
+}
+close $out
 
 close $log
 write_db $results_dir/eco1_patch.odb

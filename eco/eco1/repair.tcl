@@ -1,4 +1,5 @@
-# The frozen flow's routed ECO stage, eco.tcl, with its antenna repair left to antenna.tcl
+# The frozen flow's routed ECO stage, eco.tcl, with its antenna repair left to antenna.tcl, its
+# routing kept below Metal5 and the frozen cells held in setup repair
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
 load_stage 5_3_route_detail.odb {slow fast}
@@ -87,7 +88,27 @@ report_repair_step $repair_log "after $slew_buffers pin buffers"
 repair_design -slew_margin 20 -cap_margin 20
 # Sign-off read the frozen design's slow setup slack 0.22 ns below this session's (0.449 against
 # 0.672 ns), so the patch's paths are repaired to a margin of 0.35 ns
+# The frozen design's cells are held, so that none is resized and then moved in legalization
+set frozen_file [open $results_dir/eco1_frozen_cells.txt]
+set frozen_cells [split [string trim [read $frozen_file]] "\n"]
+close $frozen_file
+if {[llength $frozen_cells] < 30000} { error "eco1_frozen_cells.txt names only [llength $frozen_cells] cells" }
+set held_count 0
+foreach name $frozen_cells {
+  set inst [sta::find_instance $name]
+  if {$inst ne "NULL"} {
+    set_dont_touch $inst
+    incr held_count
+  } elseif {[$block findInst $name] ne "NULL"} {
+    error "frozen cell $name is in the database but not found by name in the timer"
+  }
+}
+puts "repair: $held_count frozen cells held in setup repair"
 repair_timing -setup -setup_margin 0.35 -repair_tns 100
+foreach name $frozen_cells {
+  set inst [sta::find_instance $name]
+  if {$inst ne "NULL"} { unset_dont_touch $inst }
+}
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 report_repair_step $repair_log "after repair"
@@ -175,7 +196,8 @@ if {[llength $touched]} {
   # The touched nets stay below TopMetal1. The router alone sees no other net, and a net that it
   # put on TopMetal1 over an SRAM broke the spacing to a wire there, which the detailed router's
   # own check missed.
-  set_routing_layers -signal Metal2-Metal5 -clock [join $trunk_layers -]
+  # Nor Metal5, whose wires the abstract draws one by one, so that the abstract gains no shape there
+  set_routing_layers -signal Metal2-Metal4 -clock [join $trunk_layers -]
   foreach net $touched {
     grt::add_net_to_route $net
   }
