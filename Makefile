@@ -33,10 +33,14 @@ ci: model-test unit-bench
 
 # FULL SIGN-OFF
 # The project's own checks of what the command does not measure follow it
-# Both levels, each with its own checks. The ECO level starts from the frozen level's final
-# database, and with make -j 2 it is built while the frozen level is signed off.
+# Both levels, each with its own checks. The frozen flow runs to its GDS first: the scan
+# simulation takes the newest netlist that it finds and the views read the final SPEF, which no
+# rule of its own makes, so neither may start before the flow has ended. The ECO level starts
+# from the frozen level's final database and is then built while the frozen level is signed off.
 .PHONY: signoff-mfec signoff-eco1
-signoff: signoff-mfec signoff-eco1
+signoff:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory -j 2 signoff-mfec signoff-eco1
 
 signoff-mfec: gds scan-sim xprop-sim views pin-order
 	signoff run signoff/mfec.toml -j 8
