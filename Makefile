@@ -46,9 +46,14 @@ signoff-mfec: gds scan-sim xprop-sim views pin-order
 	signoff run signoff/mfec.toml -j 8
 	$(MAKE) reserved-drc compliance
 
-signoff-eco1: eco1-checks
-	$(MAKE) --no-print-directory eco1-check-faults
-	signoff run signoff/mfec_eco1.toml -j 8
+# The ECO level's own checks, their planted faults and the sign-off command all run, and the
+# target fails at the end if any of them failed, so that one run shows every open item
+signoff-eco1: eco1 build/views/views_check.txt pin-order
+	@status=0; \
+	  $(MAKE) --no-print-directory eco1-checks || { status=1; echo "signoff-eco1: the ECO's own checks FAIL"; }; \
+	  $(MAKE) --no-print-directory eco1-check-faults || { status=1; echo "signoff-eco1: eco1-check-faults FAIL"; }; \
+	  signoff run signoff/mfec_eco1.toml -j 8 || { status=1; echo "signoff-eco1: the sign-off of mfec_eco1 FAIL"; }; \
+	  exit $$status
 include flow/checks/compliance.mk
 include flow/checks/reserved_drc.mk
 include flow/checks/exception_count.mk

@@ -145,7 +145,7 @@ ECO1_MAKE := $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_FLOW) RTL_FILES="$(ECO
 
 eco1-checks: eco1 eco1-xprop $(VIEWS_DIR)/views_check.txt pin-order
 	$(ECO1_MAKE) scan-sim xprop-sim compliance reserved-drc views pin-order
-	$(MAKE) --no-print-directory eco1-compare eco1-frozen-table
+	$(MAKE) --no-print-directory -k eco1-compare eco1-frozen-table
 
 # The reset simulation also runs on the ECO's final netlist
 eco1-xprop: XPROP_DIR := $(ECO1_DIR)/xprop

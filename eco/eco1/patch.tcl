@@ -689,8 +689,12 @@ foreach net $touched {
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# The patch's nets stay below Metal5, whose wires the abstract draws one by one, so that the
-# abstract that the chip's floorplan uses gains no shape there
+# The signal range is Metal2 to Metal4, meant to keep Metal5, whose wires the abstract draws one
+# by one, as it was. It does not: with the clock range on the trunk layers the global router's top
+# layer is Metal5, where it put 225 of the new nets, and the detailed router, which must take the
+# layers of every guided net, used Metal5 and once TopMetal1. Both routers held to Metal2-Metal4,
+# with the nets that have guides above Metal4 kept as routed, left six Metal2 shorts against those
+# nets that did not clear in eleven iterations (runs/2026-12-22-eco1.rst).
 set_routing_layers -signal Metal2-Metal4 -clock [join $trunk_layers -]
 foreach net $touched {
   grt::add_net_to_route $net

@@ -1,5 +1,5 @@
 # The frozen flow's routed ECO stage, eco.tcl, with its antenna repair left to antenna.tcl, its
-# routing kept below Metal5 and the frozen cells held in setup repair
+# signal range of Metal2 to Metal4 and the frozen cells held in setup repair
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
 load_stage 5_3_route_detail.odb {slow fast}
@@ -196,7 +196,7 @@ if {[llength $touched]} {
   # The touched nets stay below TopMetal1. The router alone sees no other net, and a net that it
   # put on TopMetal1 over an SRAM broke the spacing to a wire there, which the detailed router's
   # own check missed.
-  # Nor Metal5, whose wires the abstract draws one by one, so that the abstract gains no shape there
+  # The signal range stops at Metal4, as in patch.tcl, which does not keep the nets off Metal5
   set_routing_layers -signal Metal2-Metal4 -clock [join $trunk_layers -]
   foreach net $touched {
     grt::add_net_to_route $net
