@@ -65,10 +65,14 @@ the hand-off.
 Release 1.1 adds register 0x0D (NAK_DUPLICATE) by a functional ECO on the routed block of
 release 1.0.1. Its views are written the same way into ``build/eco1/views/`` by ``make
 eco1-checks`` (also run by ``make signoff``), from the ECO's database, and those are the views of
-release 1.1. The ECO keeps the ports, the pin shapes and the outline, and ``make eco1-compare``
-compares the 1.1 abstract and pin table with those of 1.0.1 line by line, so the chip floorplan
-needs no change. The timing models, the SPEF, the netlists and the SDCs' reference registers are
-the ECO's own and replace those of 1.0.1.
+release 1.1. The ECO keeps the ports, the pin shapes, the pin order and the outline: ``make
+eco1-compare`` finds the pin table of 1.1 equal to that of 1.0.1. The abstract did change. Its
+Metal5 and TopMetal1 obstructions, which the abstract draws wire by wire, differ from those of
+1.0.1, and the 1.0.1 abstract does not cover all of the 1.1 wires there, so a chip that routes
+over the block on Metal5 or TopMetal1 must take the 1.1 abstract and check its own wires against
+it. Metal1 to Metal4 stay covered as before, except at the pins. The timing models, the SPEF, the
+netlists and the SDCs' reference registers are the ECO's own and replace those of 1.0.1. Release
+1.1 is not signed off (README, section Status).
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,8 @@ patches, the ECO's scripts and its make rules, and level ``mfec_eco1`` is signed
 ``signoff/mfec_eco1.toml``. Every figure here comes from one pass of the ECO stages at commit
 cf2ec87 on the frozen database that this machine built from commit 0fc61f7's sources (the
 detailed placement that mirrors 15,419 cells), and from the sign-off run on its result. No clean
-``make signoff`` of both levels has run yet.
+``make signoff`` of both levels had run yet. The record "Release 1.1: ECO revision and clean
+``make signoff``" (2026-12-23) follows it, with the changes since and the figures of a clean run.
 
 RTL change
 ----------

@@ -177,3 +177,13 @@ timed. Each row's record is the file named.
      - 0
      - 668,677 um2, 35,632 placed cells
      - 2026-12-22-eco1.rst
+   * - Release 1.1 run (clean ``make signoff``, both levels)
+     - 14ac7e2
+     - ``mfec`` signed off; ``mfec_eco1`` open on goals, abstract comparison failed
+     - +0.242 (``mfec_eco1``)
+     - 0
+     - +0.045 (fast)
+     - 
+     - 0
+     - 668,762 um2, 35,633 placed cells
+     - 2026-12-23-release-1.1-run.rst

@@ -8,33 +8,38 @@ cycle. It is one flat block in IHP SG13G2 at 133.33 MHz.
 
 <img src="doc/layout.png" width="600" alt="Routed layout, SRAM stacks at the west and east edges">
 
-The design is **signed off** at release 1.0.1: the sign-off command gives `SIGNOFF PASS` with an
-empty `signoff/pending`, and the project's own checks pass. The figures below are from the
-release run of commit 0fc61f7 (tag v1.0.1), a `make signoff` from a clean checkout with an empty
-build folder, which took 52 minutes (runs/2026-12-22-release-1.0.1.rst). Later commits add only
-that record, the layout picture of the run, `runs/signoff.csv` and a sentence of the integration notes.
+The design is **signed off** at release 1.0.1: the sign-off command gives `SIGNOFF PASS` with no
+pending row for level `mfec`, and the project's own checks pass. The 1.0.1 figures below are from
+the release run of commit 0fc61f7 (tag v1.0.1), a `make signoff` from a clean checkout with an
+empty build folder, which took 52 minutes (runs/2026-12-22-release-1.0.1.rst). Later commits
+leave the frozen design's sources, constraints and flow as they are and add release 1.1's ECO;
+the clean run of 14ac7e2 below signed level `mfec` off again (`SIGNOFF PASS mfec`, 30 passed).
 
 Release 1.1, which adds register 0x0D (NAK_DUPLICATE) by a functional ECO on the 1.0.1 layout,
-is **not signed off**. The sign-off run of level `mfec_eco1` on the ECO's database passed 29
-checks, `slack`, `equiv`, `frozen`, `drc` and `lvs` among them, and missed two of the ECO's own
-goals (cells moved, nets rerouted). The 1.1 abstract differs from 1.0.1's on Metal5, and the reset
-simulation of the final netlist fails on `scan_out[0]` (section Status). No clean `make signoff`
-of both levels has run. The 1.1 figures come from the ECO's stages run one by one at commit
-cf2ec87 on this machine's build of 1.0.1 (runs/2026-12-22-eco1.rst):
+is **not signed off** and has no tag. A clean `make signoff` of both levels at commit 14ac7e2 (a
+fresh clone, empty build folder, 74 min 33 s; runs/2026-12-23-release-1.1-run.rst) gave
+`SIGNOFF PASS mfec` and `SIGNOFF OPEN mfec_eco1`: 30 checks passed, `goals` is open on one
+pending row (nets rerouted). Of the ECO's own checks all pass but the comparison of the abstract
+with 1.0.1's, which differs on Metal5 and TopMetal1; so `make signoff` fails. The 1.1 figures
+are from that run; later commits change only comments, records and docs:
 
-| Target | Specification | 1.1 (ECO run) | Check |
+| Target | Specification | 1.1 (release run) | Check |
 |---|---|---|---|
-| Setup slack, func, slow / typical / fast | >= 0 | +0.118 / +2.425 / +2.833 ns | sign-off `slack` |
-| Hold slack, func, slow / typical / fast | >= 0 | +0.116 / +0.074 / +0.044 ns | sign-off `slack` |
-| `reg_rdata` output setup, slow | >= 0 | +2.478 ns | sign-off `slack` |
-| Port register skew, `clk`, slow | at most 0.5 ns | 0.102 ns | sign-off `clocks` |
-| Static IR drop, VDD | at most 3% | 0.16% (1.88 mV) | sign-off `ir` |
-| Power, workload, typical | | 74.65 mW | sign-off `power` |
-| Cell area | | 668,677 um2 (1.0.1: 661,781) | sign-off `placement` |
+| Setup slack, func, slow / typical / fast | >= 0 | +0.242 / +2.423 / +2.832 ns | sign-off `slack` |
+| Hold slack, func, slow / typical / fast | >= 0 | +0.120 / +0.077 / +0.045 ns | sign-off `slack` |
+| Setup / recovery (`rst_n`) / hold slack, shift, slow | >= 0 | +4.089 / +0.740 / +0.298 ns | sign-off `slack` |
+| `reg_rdata` output setup, slow | >= 0 | +2.253 ns (1.0.1: +2.353) | sign-off `slack` |
+| Port register skew, `clk`, slow | at most 0.5 ns | 0.111 ns | sign-off `clocks` |
+| Static IR drop, VDD | at most 3% | 0.16% (1.89 mV) | sign-off `ir` |
+| Power, workload, typical | | 74.69 mW (1.0.1: 74.54) | sign-off `power` |
+| Cell area | | 668,762 um2, 35,633 cells (1.0.1: 661,781, 34,947) | sign-off `placement` |
 | DRC, LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` |
-| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but listed exceptions | 338 cells removed, 1 moved, 16 sinks added, all listed | sign-off `frozen` |
-| Cells added / removed / moved, nets rerouted | at most 1,125 / 420 / 0 / 1,800 | 1,022 / 338 / **1** / **2,138** | sign-off `goals` |
-| Pin table, abstract | equal to 1.0.1 | pins equal, **abstract differs on Metal5** | `make eco1-compare` |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but listed exceptions | 338 cells removed, 0 moved, 16 sinks added, all listed | sign-off `frozen` |
+| Cells added / removed / moved, nets rerouted | at most 1,125 / 420 / 0 / 1,800 | 1,024 / 338 / 0 / **2,161** | sign-off `goals` |
+| Scan outputs after reset, final netlist | known | known on all eight | `make eco1-xprop` |
+| Pin table, abstract | equal to 1.0.1 | pins equal, **abstract differs on Metal5 and TopMetal1** | `make eco1-compare` |
+
+<img src="runs/2026-12-23-release-1.1-layout.png" width="600" alt="Release 1.1 layout from the release run">
 
 Release 1.0.1 changes only the hand-off views and their checks. Its routed database and GDS are
 not byte-identical to those of release 1.0, although every flow input is: the detailed placer
@@ -47,7 +52,7 @@ mirrored one more cell in this run, and every later stage follows from that (sec
 | Video bus latency | exactly 2 cycles | 2 | every bench run |
 | Setup slack, func, slow / typical / fast | >= 0 | +0.449 / +2.428 / +2.835 ns | sign-off `slack` |
 | Hold slack, func, slow / typical / fast | >= 0 | +0.120 / +0.077 / +0.045 ns | sign-off `slack` |
-| Setup / hold slack, shift, slow | >= 0 | +0.876 / +0.291 ns | sign-off `slack` |
+| Recovery (`rst_n`) / hold slack, shift, slow | >= 0 | +0.876 / +0.291 ns | sign-off `slack` |
 | Port register skew, `clk` / `bc_clk`, slow | at most 0.5 / 0.8 ns | 0.107 / 0.009 ns | sign-off `clocks` |
 | Clock slew at the registers, typical | at most 150 ps | 77 ps | sign-off `clocks` |
 | Slew, capacitance, fanout | kit and SRAM limits | no pin over | sign-off `electrical` |
@@ -113,26 +118,39 @@ Closed:
 
 - Release 1.1's ECO (`eco/eco1/`): patches of the RTL, model, benches and test plan applied to a
   copy, resynthesis with the frozen settings, the cones of the 16 new and 16 changed registers
-  copied into the routed database with the frozen cells locked, dead logic swept, scan and clock
-  joined, the touched nets routed, repaired and antenna-fixed, and the frozen flow's final stage.
-  The level `mfec_eco1` passes bench (twelve runs), coverage, mutants, equivalence against the
-  resynthesized netlist, timing, DRC and LVS; compliance, reserved-track DRC, scan shift, the
-  reset simulations of the RTL and the resynthesized netlist, and the 1.1 views check pass.
+  copied into the routed database with the frozen cells locked, dead logic swept, clock joined,
+  the new flops in chain 1, every chain ending on a register with a reset (so that every scan
+  output is known after reset, which the 1.0.1 final netlist does not give for `scan_out[0]`,
+  `[6]` and `[7]`), repair on placement parasitics, the touched nets routed, and the frozen
+  flow's final stage. No frozen cell moves. `make signoff` runs it from a clean checkout. The
+  level `mfec_eco1` passes 30 checks; compliance, reserved-track DRC, scan shift, the reset
+  simulations of the RTL, its proc form, the resynthesized and the final netlist, the 1.1 views
+  check, the pin table and the [frozen] table check pass, and `make eco1-check-faults` shows the
+  comparison and the table check failing on nine planted inputs as planted. CI (`.ci/run` on a
+  clean clone of 14ac7e2, empty `HOME`) passed in 544 s.
 
 Open, and known weaknesses:
-- Release 1.1 is not signed off. `signoff/pending` lists the two missed ECO goals (1 frozen cell
-  moved, 2,138 nets rerouted against 1,800), the abstract's three Metal5 shapes that differ from
-  1.0.1's (the ECO routes on Metal2 to Metal5; Metal2 to Metal4 should keep it), and the reset
-  simulation of the final netlist, in which `scan_out[0]` is unknown after reset because chain 0
-  ends on a register without reset. No clean `make signoff` of both levels has run, so the ECO's
-  make rules have not run end to end; its stages were run one by one with the same scripts.
-- The ECO's repair after routing works on extracted wires, which give the nets that it makes no
-  parasitics: a second round took the flow's setup slack from +0.190 to -0.597 ns, so it runs
-  once. `repair_antennas` crashed the router in the routing sessions of the patched database, so
-  antenna repair runs in sessions of its own (`eco/eco1/antenna.tcl`).
-- The [frozen] table names the cells that this build removed. A rebuild that lands on the other
-  detailed placement may name repair buffers differently; `make eco1-frozen-table` then fails and
-  shows the difference.
+- Release 1.1 is not signed off. `signoff/pending` lists the missed ECO goal (2,161 nets
+  rerouted against a target of 1,800 set before the first run, which left out the frozen nets
+  that the cones load or that were buffered for fanout, and the neighbours that the router moves)
+  and the abstract. The 1.1 abstract differs from 1.0.1's on Metal5 (453 shapes added, 30 gone)
+  and TopMetal1 (one wire), and the 1.0.1 abstract does not cover it: the dead read path had
+  Metal5 wires, 17 frozen nets with Metal5 wires are routed again, and the ECO's own nets take
+  Metal5 too. Holding the ECO's routing to Metal2-Metal4 left six Metal2 shorts that did not
+  clear, so it was dropped. An equal abstract, as asked, is not reached; the integration notes
+  say that the chip must take the 1.1 abstract.
+- The ECO's `--early` run fails `exceptions` on the unstitched synthesized netlist; its `tool:`
+  row stands, tried again with signoff 1.6d.
+- The ECO's repair round after routing cannot change a cell on the patched database: its first
+  cell swap crashed the tool (signal 11 in `GlobalRouter::addDirtyNet`). The patch therefore
+  repairs setup to 0.75 ns on placement parasitics, and the round had nothing to do. A second
+  round in the first pass made slack worse, and `repair_antennas` runs in sessions of its own for
+  the same crash.
+- The [frozen] table names the cells that a build removed. A rebuild that lands on the other
+  detailed placement could name repair buffers differently; `make eco1-frozen-table` then fails
+  and shows the difference. The release run's table equalled the committed one.
+- The ECO's chain-end rule also moved the end of chain 5, whose last register has no reset pin
+  but is known after reset.
 - Mutant 26 (`msg_type` in the message FIFO's head register loses its reset) survives the
   sign-off's mutant run. It is equivalent at every port: `make mutant-proof` proves that the two
   registers are equal whenever `msg_valid` is high and that every reader is unchanged
@@ -186,7 +204,7 @@ the IHP SG13G2 kit in `$PDK_ROOT` and the flow platform files in `$FLOW_HOME`.
 | `.ci/run` | The CI test: `make ci` |
 | `make ci` | Model tests, unit benches, sign-off lock, design, bench, coverage and mutants, the flow through placement with its checks, the early sign-off run and the floorplan check; then the same for level `mfec_eco1` on the patched sources, with its early run on the resynthesized netlist |
 | `make` | The flow from RTL to GDS in `build/flow/` (12 to 20 minutes at 8 threads, depending on what else runs) |
-| `make signoff` | Both levels: the flow, the views, the scan shift and reset simulations, the full sign-off, the reserved-track DRC and the compliance report (52 minutes for `mfec` in the 1.0.1 release run), then the ECO, its checks and the sign-off of `mfec_eco1`; `make -j 2 signoff` builds the ECO while `mfec` is signed off |
+| `make signoff` | Both levels: the flow to GDS, then in parallel the views, the scan shift and reset simulations, the full sign-off, the reserved-track DRC and the compliance report of `mfec`, and the ECO with its own checks, their planted faults and the sign-off of `mfec_eco1`; every ECO check runs even when one fails, and the target fails at the end |
 | `make views` | The hand-off views and their check |
 | `make compliance` | The manufacturability compliance report of the routed database |
 | `make reserved-drc` | The kit's Metal5 rules with a test wire on every reserved track |
@@ -197,6 +215,7 @@ the IHP SG13G2 kit in `$PDK_ROOT` and the flow platform files in `$FLOW_HOME`.
 | `make model` | The Murphi models of the replay protocol |
 | `make eco1` | Release 1.1's ECO on the frozen final database, into `build/eco1/` |
 | `make eco1-checks` | The ECO's own checks: scan, reset simulations, compliance, reserved-track DRC, views, pin table, comparison with 1.0.1 and the frozen table |
+| `make eco1-check-faults` | The abstract and pin-table comparison and the [frozen] table check, each on planted inputs |
 | `make scan-sim xprop-sim` | Scan shift through every chain, and the four-state reset simulation (`XPROP_RUNS` picks among `rtl`, `rtl_proc` and `synth`) |
 
 The specification is in `doc/`: `plan.rst` (design, floorplan, budgets), `interface.rst` (ports,
@@ -208,8 +227,10 @@ registers and behaviour), `integration.rst`, `design_review.rst` and `protocol_m
 1.1 (not signed off, no tag)
 - Register 0x0D, NAK_DUPLICATE, counts the NAKs dropped because their frame is already queued
   (doc/interface.rst). Made as a functional ECO on the 1.0.1 layout: `eco/eco1/` and level
-  `mfec_eco1`. Ports, pin order and outline are unchanged. The abstract differs on Metal5 and is
-  listed as open.
+  `mfec_eco1`. Ports, pin order and outline are unchanged. The abstract differs on Metal5 and
+  TopMetal1 and is listed as open.
+- Every scan chain ends on a register with a reset, so every scan output is known after reset in
+  functional mode. Chains 1, 5 and 6 are 779, 762 and 764 registers long (763 each in 1.0.1).
 
 1.0.1
 - Hand-off views only. The RTL, the block's constraints, the floorplan and the flow up to the
