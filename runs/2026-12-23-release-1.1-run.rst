@@ -62,11 +62,11 @@ What failed on the way
   ``u_csr.nak_duplicate[2]`` to ``[10]``). The repair round's first cell swap in
   ``repair_timing -setup`` then stopped the tool with signal 11 in
   ``GlobalRouter::addDirtyNet``, with and without the frozen cells held and with
-  ``repair_design`` left out. Swapping the same cells by hand, in a session set up the same way, did not crash.
-  ``estimate_parasitics -placement`` ahead of the SPEF stopped ``repair_design`` with EST-0104, and
-  ``global_route -start_incremental`` around the repair stopped it with RSZ-0074. With the margin
-  of 0.75 ns on placement, the flow's slack after routing was +0.484 ns on this machine's earlier
-  build and +0.392 ns in the release run, and the round changed
+  ``repair_design`` left out. Swapping the same cells by hand, in a session set up the same way,
+  did not crash. ``estimate_parasitics -placement`` ahead of the SPEF stopped ``repair_design``
+  with EST-0104, and ``global_route -start_incremental`` around the repair stopped it with
+  RSZ-0074. With the margin of 0.75 ns on placement, the flow's slack after routing was +0.484 ns
+  on this machine's earlier build and +0.392 ns in the release run, and the round changed
   nothing.
 - **make -j 2 signoff** from a clean tree stopped at once: the views need the final SPEF, which
   only the final stage's rule writes, and the scan simulation takes whichever netlist exists when
