@@ -63,16 +63,19 @@ Hand-off views
 the hand-off.
 
 Release 1.1 adds register 0x0D (NAK_DUPLICATE) by a functional ECO on the routed block of
-release 1.0.1. Its views are written the same way into ``build/eco1/views/`` by ``make
-eco1-checks`` (also run by ``make signoff``), from the ECO's database, and those are the views of
-release 1.1. The ECO keeps the ports, the pin shapes, the pin order and the outline: ``make
-eco1-compare`` finds the pin table of 1.1 equal to that of 1.0.1. The abstract did change. Its
-Metal5 and TopMetal1 obstructions, which the abstract draws wire by wire, differ from those of
-1.0.1, and the 1.0.1 abstract does not cover all of the 1.1 wires there, so a chip that routes
-over the block on Metal5 or TopMetal1 must take the 1.1 abstract and check its own wires against
-it. Metal1 to Metal4 stay covered as before, except at the pins. The timing models, the SPEF, the
-netlists and the SDCs' reference registers are the ECO's own and replace those of 1.0.1. Release
-1.1 is not signed off (README, section Status).
+release 1.0.1. ``make eco1-checks`` (also run by ``make signoff``) writes the views of the ECO's
+layout into ``build/eco1/views/`` the same way, and the views of release 1.1 into
+``build/eco1/delivered/``: the same files, except that ``mfec.lef`` is the abstract of 1.0.1,
+unchanged. The views check runs on both folders. The ECO keeps the ports, the pin shapes, the
+pin order and the outline, and routes its nets on Metal2 to Metal4 with every wire on Via4 and
+above held as it was, so that Metal5 and TopMetal1, which the abstract draws shape by shape, gain
+nothing. They lose the wires of the nets that it removed or routed again below Metal5, so the
+abstract written from the 1.1 layout has fewer shapes there than 1.0.1's; ``make eco1-compare``
+shows that the 1.0.1 abstract covers the 1.1 layout on every layer, that the delivered abstract is
+the 1.0.1 file byte for byte, and that the pin tables are equal. A chip floorplan built on the
+1.0.1 abstract and pin order therefore stands for 1.1. The timing models, the SPEF, the netlists
+and the SDCs' reference registers are the ECO's own and replace those of 1.0.1. The sign-off
+state of release 1.1 is given in the README, section Status.
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,7 @@
 # see these rules: there the ECO's synthesis rule would call itself.
 ifeq ($(FLOW_DIR),build/flow)
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-unit-bench eco1-model-test eco1-checks eco1-xprop eco1-compare \
+.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-unit-bench eco1-model-test eco1-checks eco1-xprop eco1-compare eco1-delivered \
   eco1-frozen-table eco1-check-faults
 
 ECO1_DIR := build/eco1
@@ -85,12 +85,59 @@ $(ECO1_STAMPS)/patch.md5: eco/eco1/patch.tcl $(FLOW_LOAD) $(FLOW_RULE_FILES) $(F
   $(FLOW_REPORTS)/scan_chains.txt $(ECO1_DIFF)/patch.tcl FORCE
 	$(flow_stamp)
 
-$(ECO1_RESULTS)/eco1_patch.odb: $(ECO1_STAMPS)/patch.md5
+$(ECO1_RESULTS)/eco1_placed.odb $(ECO1_RESULTS)/eco1_placed.def $(ECO1_RESULTS)/eco1_touched.txt \
+  $(ECO1_RESULTS)/eco1_new_cells.txt &: $(ECO1_STAMPS)/patch.md5
 	$(call eco1_step,eco1_patch,env $(ECO1_ENV) ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_PATCH=$(ECO1_DIFF)/patch.tcl \
 	  ECO_CHAINS=$(FLOW_REPORTS)/scan_chains.txt $(FLOW_OPENROAD) eco/eco1/patch.tcl)
 
+# ROUTE WITH THE OTHER WIRES HELD
+# guides.tcl routes the touched nets globally where the other nets' guides are counted; route.tcl
+# routes them in detail on Metal2 to Metal4 in a session of their own, in which the nets near the
+# new cells may move below Metal5 and every other net is special, its wires fixed shapes;
+# splice_def.py puts the changed wiring into the patched DEF, whose other nets keep their wires as
+# they were, and load_def.tcl reads that DEF.
+$(ECO1_STAMPS)/guides.md5: eco/eco1/guides.tcl $(FLOW_LOAD) $(FLOW_RULE_FILES) $(ECO1_RESULTS)/eco1_placed.odb \
+  $(ECO1_RESULTS)/eco1_touched.txt FORCE
+	$(flow_stamp)
+
+$(ECO1_RESULTS)/eco1_all.guide: $(ECO1_STAMPS)/guides.md5
+	$(call eco1_step,eco1_guides,env $(ECO1_ENV) $(FLOW_OPENROAD) eco/eco1/guides.tcl)
+
+$(ECO1_STAMPS)/route.md5: eco/eco1/route.tcl $(FLOW_LOAD) $(FLOW_RULE_FILES) $(ECO1_RESULTS)/eco1_placed.def \
+  $(ECO1_RESULTS)/eco1_touched.txt $(ECO1_RESULTS)/eco1_new_cells.txt $(ECO1_RESULTS)/eco1_all.guide FORCE
+	$(flow_stamp)
+
+# Up to five rounds: a held net that the router's violations name is freed in the next round
+ECO1_ROUTE_ROUNDS := 5
+$(ECO1_RESULTS)/eco1_route.def $(ECO1_RESULTS)/eco1_route_drc.rpt &: $(ECO1_STAMPS)/route.md5
+	@mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS)
+	@rm -f $(ECO1_RESULTS)/eco1_route_free.txt
+	@for round in $$(seq 1 $(ECO1_ROUTE_ROUNDS)); do \
+	  echo "eco1: eco1_route round $$round"; start=$$(date +%s); \
+	  env $(ECO1_ENV) $(FLOW_OPENROAD) eco/eco1/route.tcl > $(ECO1_LOGS)/eco1_route_$$round.log 2>&1 || \
+	    { tail -n 30 $(ECO1_LOGS)/eco1_route_$$round.log; rm -f $@; exit 1; }; \
+	  echo "eco1_route_$$round $$(( $$(date +%s) - start )) s" >> $(ECO1_LOGS)/times.txt; \
+	  cp $(ECO1_REPORTS)/eco1_route.txt $(ECO1_REPORTS)/eco1_route_$$round.txt; \
+	  grep "^route:" $(ECO1_REPORTS)/eco1_route.txt | tail -n 3; \
+	  [ -s $(ECO1_RESULTS)/eco1_route_blocking.txt ] && [ $$round -lt $(ECO1_ROUTE_ROUNDS) ] || break; \
+	  cat $(ECO1_RESULTS)/eco1_route_blocking.txt >> $(ECO1_RESULTS)/eco1_route_free.txt; \
+	done
+
+$(ECO1_RESULTS)/eco1_patch.def: $(ECO1_RESULTS)/eco1_placed.def $(ECO1_RESULTS)/eco1_route.def \
+  $(ECO1_RESULTS)/eco1_route_drc.rpt $(ECO1_RESULTS)/eco1_touched.txt eco/eco1/splice_def.py
+	$(call eco1_step,eco1_splice,$(PYTHON_EXE) eco/eco1/splice_def.py --placed $(ECO1_RESULTS)/eco1_placed.def \
+	  --routed $(ECO1_RESULTS)/eco1_route.def --touched $(ECO1_RESULTS)/eco1_touched.txt --out $@ \
+	  --report $(ECO1_REPORTS)/eco1_splice.txt --tech-lef $(FLOW_TECH_LEF) --drc $(ECO1_RESULTS)/eco1_route_drc.rpt)
+
+$(ECO1_STAMPS)/load.md5: eco/eco1/load_def.tcl $(FLOW_LOAD) $(ECO1_RESULTS)/eco1_patch.def $(ECO1_RESULTS)/eco1_placed.odb FORCE
+	$(flow_stamp)
+
+$(ECO1_RESULTS)/eco1_patch.odb: $(ECO1_STAMPS)/load.md5
+	$(call eco1_step,eco1_load,env $(ECO1_ENV) $(FLOW_OPENROAD) eco/eco1/load_def.tcl)
+
 # Antenna repair runs in a session of its own after each routing stage (antenna.tcl)
-$(ECO1_STAMPS)/antenna.md5: eco/eco1/antenna.tcl $(FLOW_LOAD) $(FLOW_RULE_FILES) $(ECO1_RESULTS)/eco1_patch.odb FORCE
+$(ECO1_STAMPS)/antenna.md5: eco/eco1/antenna.tcl $(FLOW_LOAD) $(FLOW_RULE_FILES) $(ECO1_RESULTS)/eco1_patch.odb \
+  $(ECO1_RESULTS)/eco1_all.guide FORCE
 	$(flow_stamp)
 
 $(ECO1_RESULTS)/eco1_antenna.odb: $(ECO1_STAMPS)/antenna.md5
@@ -145,7 +192,7 @@ ECO1_MAKE := $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_FLOW) RTL_FILES="$(ECO
 
 eco1-checks: eco1 eco1-xprop $(VIEWS_DIR)/views_check.txt pin-order
 	$(ECO1_MAKE) scan-sim xprop-sim compliance reserved-drc views pin-order
-	$(MAKE) --no-print-directory -k eco1-compare eco1-frozen-table
+	$(MAKE) --no-print-directory -k eco1-delivered eco1-compare eco1-frozen-table
 
 # The reset simulation also runs on the ECO's final netlist
 eco1-xprop: XPROP_DIR := $(ECO1_DIR)/xprop
@@ -165,16 +212,31 @@ eco1-frozen-table: $(ECO1_RESULTS)/6_final.odb $(ECO1_DIFF)/summary.json
 	  exit 1; }
 	@echo "eco1-frozen-table: PASS"
 
-# The abstract and the pin order of the ECO equal those of the frozen design
+# DELIVERED VIEWS
+# The views of release 1.1 are those written from the ECO's layout, with the frozen abstract in
+# place of the layout's own: the chip's floorplan is built on it, and the comparison below shows
+# that it covers the ECO's layout. The views check runs again on them as delivered.
+ECO1_DELIVERED := $(ECO1_DIR)/delivered
+ECO1_DELIVERED_FILES := $(filter-out $(VIEWS_DIR)/mfec.lef,$(VIEWS_FILES))
+
+eco1-delivered:
+	rm -rf $(ECO1_DELIVERED)
+	mkdir -p $(ECO1_DELIVERED)
+	cp $(patsubst $(VIEWS_DIR)/%,$(ECO1_DIR)/views/%,$(ECO1_DELIVERED_FILES)) $(ECO1_DELIVERED)/
+	cp $(VIEWS_DIR)/mfec.lef $(ECO1_DELIVERED)/mfec.lef
+	$(ECO1_MAKE) views-check VIEWS_DIR=$(ECO1_DELIVERED)
+
+# The delivered abstract is the frozen one and covers the ECO's layout, and the pin order is equal
 eco1-compare:
 	$(PYTHON_EXE) eco/eco1/compare_views.py --frozen-lef $(VIEWS_DIR)/mfec.lef --eco-lef $(ECO1_DIR)/views/mfec.lef \
+	  --delivered-lef $(ECO1_DELIVERED)/mfec.lef \
 	  --frozen-pins $(FLOW_REPORTS)/pin_order.rst --eco-pins $(ECO1_REPORTS)/pin_order.rst \
 	  --report $(ECO1_REPORTS)/views_compare.txt
 
 
 # The comparison and the table check, each on planted inputs
 eco1-check-faults: $(VIEWS_DIR)/mfec.lef $(FLOW_REPORTS)/pin_order.rst
-	PYTHON_EXE=$(PYTHON_EXE) eco/eco1/check_faults.sh $(VIEWS_DIR)/mfec.lef $(FLOW_REPORTS)/pin_order.rst $(ECO1_RESULTS) \
+	PYTHON_EXE=$(PYTHON_EXE) FLOW_TECH_LEF=$(FLOW_TECH_LEF) eco/eco1/check_faults.sh $(VIEWS_DIR)/mfec.lef $(FLOW_REPORTS)/pin_order.rst $(ECO1_RESULTS) \
 	  $(ECO1_DIR)/check_faults
 
 endif

@@ -676,36 +676,23 @@ foreach net $touched { if {[is_trunk_net $net]} { incr trunks } }
 note "patch: [llength [$block getInsts]] cells (was $before_count), $moved frozen cells moved, [llength $touched] nets to route, $trunks clock trunks among them"
 if {$trunks} { error "the patch touched $trunks clock trunk nets" }
 
-# ROUTE
-# As in the routed ECO of the frozen flow: the touched nets lose their wires and get new guides,
-# the others keep theirs, and the clock trunks lose their guides so that they stay as routed
-foreach net [$block getNets] {
-  if {[is_trunk_net $net]} { $net clearGuides }
-}
+# HAND-OVER TO THE ROUTE
+# The touched nets lose their wires and guides. route.tcl routes them in a session of its own in
+# which every other wire is held as it is; splice_def.py then puts their wiring into this
+# database's DEF, and load_def.tcl makes the routed patch's database from it.
 foreach net $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   $net clearGuides
 }
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+set out [open $results_dir/eco1_touched.txt w]
+foreach net $touched { puts $out [$net getName] }
+close $out
+# The cells that the frozen design did not have, around which route.tcl lets other nets move
+set out [open $results_dir/eco1_new_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $before_cells [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} { puts $out [$inst getName] }
 }
-# The signal range is Metal2 to Metal4, meant to keep Metal5, whose wires the abstract draws one
-# by one, as it was. It does not: with the clock range on the trunk layers the global router's top
-# layer is Metal5, where it put 225 of the new nets, and the detailed router, which must take the
-# layers of every guided net, used Metal5 and once TopMetal1. Both routers held to Metal2-Metal4,
-# with the nets that have guides above Metal4 kept as routed, left six Metal2 shorts against those
-# nets that did not clear in eleven iterations (runs/2026-12-22-eco1.rst).
-set_routing_layers -signal Metal2-Metal4 -clock [join $trunk_layers -]
-foreach net $touched {
-  grt::add_net_to_route $net
-}
-global_route -verbose -congestion_report_file $reports_dir/eco1_patch_congestion.rpt
-source $rules_dir/layers.tcl
-detailed_route -output_drc $reports_dir/eco1_patch_drc.rpt -save_guide_updates -verbose 1
-# Antenna repair in this session crashed the router (GlobalRouter::addDirtyNet), so the violations
-# are only counted here and antenna.tcl mends them in a session of its own
-note "patch: [check_antennas -report_file $reports_dir/eco1_patch_antenna.txt] antenna violations after routing"
-global_connect
+close $out
 
 # The frozen design's cells, which the repair round holds in its setup repair
 set out [open $results_dir/eco1_frozen_cells.txt w]
@@ -715,4 +702,5 @@ foreach name [lsort [dict keys $before_cells]] {
 close $out
 
 close $log
-write_db $results_dir/eco1_patch.odb
+write_db $results_dir/eco1_placed.odb
+write_def $results_dir/eco1_placed.def

@@ -87,7 +87,10 @@ report_repair_step $repair_log "after $slew_buffers pin buffers"
 # driver at 302 fF against 300).
 repair_design -slew_margin 20 -cap_margin 20
 # Sign-off read the frozen design's slow setup slack 0.22 ns below this session's (0.449 against
-# 0.672 ns), so the patch's paths are repaired to a margin of 0.35 ns
+# 0.672 ns), and the patch's paths were repaired here to a margin of 0.35 ns. With the route that
+# holds Metal5 (route.tcl) this session read 0.211 ns, the repair's first cell swap crashed the
+# tool (signal 11, GlobalRouter::addDirtyNet), as it had before, and so the margin is 0: setup is
+# repaired on placement in patch.tcl, and sign-off's slack check judges the result.
 # The frozen design's cells are held, so that none is resized and then moved in legalization
 set frozen_file [open $results_dir/eco1_frozen_cells.txt]
 set frozen_cells [split [string trim [read $frozen_file]] "\n"]
@@ -104,7 +107,7 @@ foreach name $frozen_cells {
   }
 }
 puts "repair: $held_count frozen cells held in setup repair"
-repair_timing -setup -setup_margin 0.35 -repair_tns 100
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
 foreach name $frozen_cells {
   set inst [sta::find_instance $name]
   if {$inst ne "NULL"} { unset_dont_touch $inst }
@@ -178,10 +181,11 @@ if {$trunk_touched} {
 }
 
 # ROUTE
-# The touched nets lose their wires and get new guides. The other nets keep their wires and the
-# guides of the detailed route, so that the router can move them where a new cell needs room;
-# without guides they stayed fixed and two violations never cleared. The clock trunks lose their
-# guides, which holds them on the trunk layers as routed.
+# The touched nets lose their wires and get new guides. The patched database is read from a DEF
+# (load_def.tcl) and carries no guides, so every other net stays fixed as routed; in the frozen
+# flow's repair round, where the other nets kept their guides, the router could move them, and
+# without guides two violations never cleared there. In the release run of 14ac7e2 this round
+# changed nothing and routed no net.
 if {[llength $touched]} {
   foreach net [$block getNets] {
     if {[is_trunk_net $net]} { $net clearGuides }
