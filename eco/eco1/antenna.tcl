@@ -75,6 +75,9 @@ if {$violations > 0} {
       lappend held $inst
     }
   }
+  # The repair routes the repaired nets globally again; on the flow's range it put one on Metal5
+  # (DRT-0155 in the detailed route of the release run of 26b1194)
+  set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   detailed_placement
   foreach inst $held { $inst setPlacementStatus PLACED }
@@ -91,7 +94,6 @@ if {$violations > 0} {
     }
   }
   puts "antenna: [llength $names] nets with violations, $changed nets with new pins routed again"
-  set_routing_layers -signal Metal2-Metal4 -clock Metal2-Metal4
   detailed_route -output_drc $reports_dir/[file rootname $::env(ECO_ANTENNA_OUT)]_drc.rpt -verbose 1
   if {[detailed_route_num_drvs]} { error "[detailed_route_num_drvs] routing violations after the antenna repair" }
   global_connect
