@@ -81,5 +81,27 @@ if {[llength [$block getNets]] != [llength [$placed getNets]]} {
 puts "load: [llength [$block getInsts]] cells, [llength [$block getNets]] nets, $held untouched nets with wires, $routed touched nets routed"
 if {[llength $problems]} { error "[llength $problems] differences from the placed patch" }
 
+# A DEF carries no global connection rules, and without them the fillers that later stages place
+# stayed on no supply (sign-off's grid check: 168,274 supply pins on no net, in the resumed release
+# run of dd7c015). The placed database's rules are copied.
+set rules 0
+foreach rule [$placed getGlobalConnects] {
+  set net [$block findNet [[$rule getNet] getName]]
+  if {$net eq "NULL"} { error "global connection to [[$rule getNet] getName], which is not in the DEF" }
+  set region [$rule getRegion]
+  if {$region ne "NULL"} { error "global connection with a region, which this copy does not handle" }
+  odb::dbGlobalConnect_create $net NULL [$rule getInstPattern] [$rule getPinPattern]
+  incr rules
+}
+puts "load: $rules global connection rules"
+if {$rules == 0} { error "the placed patch has no global connection rules" }
 global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr unconnected }
+  }
+}
+puts "load: $unconnected supply pins on no net"
+if {$unconnected} { error "$unconnected supply pins on no net" }
 write_db $results_dir/eco1_patch.odb
