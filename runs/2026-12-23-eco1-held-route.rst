@@ -74,7 +74,12 @@ All in the main working tree before the commit that adds the route, on the same 
        moved net, 6 shorts between a held and a touched net. 50 of the 56 held nets that they
        name were held only for guides on Metal5. 782 free nets moved.
    * - As above, guides above Metal4 moved to Metal4, and rounds that free the named held nets
-     - FILLED IN BELOW
+     - Six iterations a round: 74 violations and 56 held nets named in round 1, 18 and 5 in
+       round 2, 1 and 1 in round 3, 3 in round 4, all three between free and touched nets, which
+       six iterations did not clear. Round 4 again with twelve iterations: 0. In that round 62
+       held nets were free, six of them with wires on Via4 or above; before they lost those wires
+       the router kept a freed net's Metal5 wire and joined it with a new Via4, which the splice
+       refused.
 
 Tool lines met on the way: ``[ERROR DRT-0509] -bottom_routing_layer is deprecated. Use
 set_routing_layers command instead.``; in Tcl, ``dbWireDecoder getRect`` takes pointer
@@ -82,3 +87,36 @@ arguments that Tcl cannot give (the route reads a patch's four values from the w
 decoder's index instead), ``dbWire getShape`` stopped the tool on an assertion in
 ``dbWire::getSegment`` (signal 6), and ``dbWire getBBox`` and ``getLength`` return a
 ``std::optional`` and a ``uint64_t`` pointer that Tcl cannot read.
+
+Result in the working tree
+--------------------------
+
+At commit a99f67f, from the route above (round 4 with twelve iterations, run by hand with the
+free list of rounds 1 to 3, which used six; the make rule now runs every round with twelve).
+
+- Splice: 1,502 touched nets and 753 moved free nets replaced, 3,062 free nets kept, 30,828 held
+  nets kept, no router violation left.
+- Antenna check after the route: one violation, ``u_ring.captured[2][10]``, a net freed in round
+  3 and routed again below Metal5 (cumulative area ratio 285 on Metal3, limit 200). The first
+  repair stopped the tool (signal 11 in ``dbGuideItr``, called from
+  ``WireBuilder::dbNetIsLocal``), since a database read from a DEF has no guides; ``antenna.tcl``
+  now gives the violating nets their guides and routes only the repaired nets below Metal5. One
+  diode, no violation left.
+- Repair round: the flow's slow setup slack was +0.211 ns against the round's margin of 0.35 ns,
+  and the first cell swap of the setup repair stopped the tool as before (signal 11,
+  ``GlobalRouter::addDirtyNet``). The round's setup margin is now 0: setup is repaired on
+  placement, and the sign-off judges the rest.
+- Sign-off (``--only slack,goals,frozen``): slack passes with +0.037 ns of slow setup (the release
+  run of 14ac7e2 had +0.242 ns); frozen passes (338 removed, 0 moved, 16 sinks); ``nets_rerouted``
+  2,593 against at most 1,800.
+- Views: the abstract written from the layout has 32 Metal5 shapes, one TopMetal1 wire and two
+  TopVia1 cuts fewer than 1.0.1's and nothing more, so the 1.0.1 abstract covers it; the delivered
+  abstract is the 1.0.1 file; the pin tables are equal; the views check passes on the ECO's views
+  and on the delivered ones. ``views compare: PASS``.
+
+The clean run that followed needed three rounds (record "Release 1.1: clean ``make signoff``
+with the held-Metal5 route").
+
+What this costs: the counter's paths run on Metal2 to Metal4 around held wires, and the slow setup
+slack of the ECO level fell from +0.242 to +0.037 ns; 753 untouched nets near the new cells were
+routed again, so ``nets_rerouted`` misses its target by more than before.

@@ -187,3 +187,23 @@ timed. Each row's record is the file named.
      - 0
      - 668,762 um2, 35,633 placed cells
      - 2026-12-23-release-1.1-run.rst
+   * - ECO 1 with the held-Metal5 route, working tree (``--only slack,goals,frozen``)
+     - a99f67f
+     - routed ECO, partial sign-off; abstract comparison passed
+     - +0.037 (``mfec_eco1``)
+     - 0
+     - +0.044 (fast)
+     - 
+     - not run
+     - 668,757 um2 cells
+     - 2026-12-23-eco1-held-route.rst
+   * - Release 1.1 run (clean ``make signoff``), ECO resumed after a fix
+     - 26b1194, then dd7c015
+     - ``mfec`` signed off; the ECO stopped in antenna repair, resumed: ``mfec_eco1`` FAIL on grid and ir, open on goals
+     - +0.050 (``mfec_eco1``)
+     - 0
+     - +0.045 (fast)
+     - 
+     - 0
+     - 668,770 um2 cells
+     - 2026-12-23-release-1.1-held-route-run.rst

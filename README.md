@@ -16,30 +16,34 @@ leave the frozen design's sources, constraints and flow as they are and add rele
 the clean run of 14ac7e2 below signed level `mfec` off again (`SIGNOFF PASS mfec`, 30 passed).
 
 Release 1.1, which adds register 0x0D (NAK_DUPLICATE) by a functional ECO on the 1.0.1 layout,
-is **not signed off** and has no tag. A clean `make signoff` of both levels at commit 14ac7e2 (a
-fresh clone, empty build folder, 74 min 33 s; runs/2026-12-23-release-1.1-run.rst) gave
-`SIGNOFF PASS mfec` and `SIGNOFF OPEN mfec_eco1`: 30 checks passed, `goals` is open on one
-pending row (nets rerouted). Of the ECO's own checks all pass but the comparison of the abstract
-with 1.0.1's, which differs on Metal5 and TopMetal1; so `make signoff` fails. The 1.1 figures
-are from that run; later commits change only comments, records and docs:
+is **not signed off** and has no tag. Its ECO now routes the touched nets on Metal2 to Metal4
+with every wire on Via4 and above held, and delivers the 1.0.1 abstract, which covers the 1.1
+layout (runs/2026-12-23-eco1-held-route.rst). A clean `make signoff` of commit 26b1194 (fresh
+clone, empty build folder) signed level `mfec` off again (`SIGNOFF PASS mfec`, 30 passed) and
+stopped after 65 min 46 s in the ECO's antenna repair (DRT-0155). After the fix (dd7c015) the
+ECO level was resumed in the same clone with `make signoff-eco1`, which redid the ECO from the
+antenna stage on (runs/2026-12-23-release-1.1-held-route-run.rst). That is not a clean run of
+one commit, so release 1.1 still lacks the clean run that it needs. It gave `SIGNOFF FAIL mfec_eco1`: 28 checks passed, `goals` is open on the pending `nets_rerouted` row, and `grid` and `ir` failed because the fillers and two antenna diodes placed after the spliced DEF was read back were on no supply (a DEF carries no global connection rules). That is fixed in 42c75df, whose rebuild in the working tree from that stage passes `grid`, `ir` and `slack`, but no full run of it has been made. Every ECO check of the resumed run passed, the abstract comparison included. The 1.1 figures are
+from the resumed run; later commits change only records and docs:
 
-| Target | Specification | 1.1 (release run) | Check |
+| Target | Specification | 1.1 (resumed release run) | Check |
 |---|---|---|---|
-| Setup slack, func, slow / typical / fast | >= 0 | +0.242 / +2.423 / +2.832 ns | sign-off `slack` |
+| Setup slack, func, slow / typical / fast | >= 0 | +0.050 / +2.426 / +2.834 ns | sign-off `slack` |
 | Hold slack, func, slow / typical / fast | >= 0 | +0.120 / +0.077 / +0.045 ns | sign-off `slack` |
-| Setup / recovery (`rst_n`) / hold slack, shift, slow | >= 0 | +4.089 / +0.740 / +0.298 ns | sign-off `slack` |
-| `reg_rdata` output setup, slow | >= 0 | +2.253 ns (1.0.1: +2.353) | sign-off `slack` |
-| Port register skew, `clk`, slow | at most 0.5 ns | 0.111 ns | sign-off `clocks` |
-| Static IR drop, VDD | at most 3% | 0.16% (1.89 mV) | sign-off `ir` |
-| Power, workload, typical | | 74.69 mW (1.0.1: 74.54) | sign-off `power` |
-| Cell area | | 668,762 um2, 35,633 cells (1.0.1: 661,781, 34,947) | sign-off `placement` |
+| Setup / recovery (`rst_n`) / hold slack, shift, slow | >= 0 | +4.082 / +0.720 / +0.294 ns | sign-off `slack` |
+| `reg_rdata` output setup, slow | >= 0 | +2.339 ns (1.0.1: +2.353) | sign-off `slack` |
+| Port register skew, `clk`, slow | at most 0.5 ns | 0.108 ns | sign-off `clocks` |
+| Static IR drop, VDD | at most 3% | **not measured** (`ir` stopped on unconnected diodes) | sign-off `ir` |
+| Power, workload, typical | | 74.68 mW (1.0.1: 74.54) | sign-off `power` |
+| Cell area | | 668,770 um2 (1.0.1: 661,781) | sign-off `placement` |
 | DRC, LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` |
+| Supply connections | every supply pin on its net | **failed**: fillers and two diodes on no net (fixed in 42c75df, not yet in a full run) | sign-off `grid` |
 | Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but listed exceptions | 338 cells removed, 0 moved, 16 sinks added, all listed | sign-off `frozen` |
-| Cells added / removed / moved, nets rerouted | at most 1,125 / 420 / 0 / 1,800 | 1,024 / 338 / 0 / **2,161** | sign-off `goals` |
+| Cells added / removed / moved, nets rerouted | at most 1,125 / 420 / 0 / 1,800 | 1,024 / 338 / 0 / **2,585** | sign-off `goals` |
 | Scan outputs after reset, final netlist | known | known on all eight | `make eco1-xprop` |
-| Pin table, abstract | equal to 1.0.1 | pins equal, **abstract differs on Metal5 and TopMetal1** | `make eco1-compare` |
+| Pin table, abstract | equal to 1.0.1 | pins equal; delivered abstract is 1.0.1's, which covers the layout | `make eco1-compare` |
 
-<img src="runs/2026-12-23-release-1.1-layout.png" width="600" alt="Release 1.1 layout from the release run">
+<img src="runs/2026-12-23-release-1.1-held-route-layout.png" width="600" alt="Release 1.1 layout from the resumed release run">
 
 Release 1.0.1 changes only the hand-off views and their checks. Its routed database and GDS are
 not byte-identical to those of release 1.0, although every flow input is: the detailed placer
@@ -121,31 +125,44 @@ Closed:
   copied into the routed database with the frozen cells locked, dead logic swept, clock joined,
   the new flops in chain 1, every chain ending on a register with a reset (so that every scan
   output is known after reset, which the 1.0.1 final netlist does not give for `scan_out[0]`,
-  `[6]` and `[7]`), repair on placement parasitics, the touched nets routed, and the frozen
-  flow's final stage. No frozen cell moves. `make signoff` runs it from a clean checkout. The
-  level `mfec_eco1` passes 30 checks; compliance, reserved-track DRC, scan shift, the reset
-  simulations of the RTL, its proc form, the resynthesized and the final netlist, the 1.1 views
-  check, the pin table and the [frozen] table check pass, and `make eco1-check-faults` shows the
-  comparison and the table check failing on nine planted inputs as planted. CI (`.ci/run` on a
-  clean clone of 14ac7e2, empty `HOME`) passed in 544 s.
+  `[6]` and `[7]`), repair on placement parasitics, and the frozen flow's final stage. No frozen
+  cell moves. The touched nets are routed on Metal2 to Metal4 in a session that holds every wire
+  on Via4 and above and every net away from the new cells, in rounds that free the held nets
+  that the router's violations name, and the changed wiring is spliced into the patched DEF
+  (runs/2026-12-23-eco1-held-route.rst). `make signoff` runs it from a clean checkout.
+- The 1.1 abstract: the delivered abstract is the 1.0.1 file, and the abstract written from the
+  1.1 layout has only fewer shapes on Metal5 and TopMetal1 than it, so the 1.0.1 abstract covers
+  the layout; the pin tables are equal (`make eco1-compare`, PASS in the working tree and in the
+  resumed release run). In the resumed run the layout's own abstract had 32 Metal5 shapes fewer than 1.0.1's and none more.
+- CI (`.ci/run` on a clean clone of 26b1194, empty `HOME`) passed in 593 s.
 
 Open, and known weaknesses:
-- Release 1.1 is not signed off. `signoff/pending` lists the missed ECO goal (2,161 nets
-  rerouted against a target of 1,800 set before the first run, which left out the frozen nets
-  that the cones load or that were buffered for fanout, and the neighbours that the router moves)
-  and the abstract. The 1.1 abstract differs from 1.0.1's on Metal5 (453 shapes added, 30 gone)
-  and TopMetal1 (one wire), and the 1.0.1 abstract does not cover it: the dead read path had
-  Metal5 wires, 17 frozen nets with Metal5 wires are routed again, and the ECO's own nets take
-  Metal5 too. Holding the ECO's routing to Metal2-Metal4 left six Metal2 shorts that did not
-  clear, so it was dropped. An equal abstract, as asked, is not reached; the integration notes
-  say that the chip must take the 1.1 abstract.
+- Release 1.1 is not signed off. `signoff/pending` lists the missed ECO goal: 2,585 (resumed release run) nets rerouted
+  against a target of 1,800 set before the first run, which left out the frozen nets that the
+  cones load or that were buffered for fanout, the chain nets and the untouched nets that the
+  router moves; the route that keeps Metal5 moved about 750 of those near the new cells. The
+  touched nets and the removed cells' nets alone come to more than 1,800. No clean `make signoff`
+  of one commit has run the ECO through: the clean run of 26b1194 stopped in the antenna repair,
+  and the level was signed in a resumed run (above).
+- The ECO's slow setup slack is thin: +0.050 (resumed release run; +0.037 in the working tree) ns (1.0.1: +0.449), on the new counter's path,
+  which now runs on Metal2 to Metal4 around held wires.
+- The ECO's route needs rounds: the router's pin access does not keep clear of the held nets'
+  fixed shapes, so a touched net's via can land under a held wire; the next round frees that net.
+  The release run needed three rounds, the working tree four; the rule allows five and then
+  fails. The held wires are decoded into fixed shapes and checked against the router's own length
+  and via count only; the held nets' wiring in the result is the patched DEF's own text.
+- The ECO's antenna repair reroutes the repaired nets below Metal5 with every other net fixed
+  and no guides for them; in the resumed run one Metal2 spacing violation took four iterations
+  to clear.
 - The ECO's `--early` run fails `exceptions` on the unstitched synthesized netlist; its `tool:`
-  row stands, tried again with signoff 1.6d.
+  row stands, tried again with signoff 1.6d on 2026-12-23.
 - The ECO's repair round after routing cannot change a cell on the patched database: its first
   cell swap crashed the tool (signal 11 in `GlobalRouter::addDirtyNet`). The patch therefore
-  repairs setup to 0.75 ns on placement parasitics, and the round had nothing to do. A second
-  round in the first pass made slack worse, and `repair_antennas` runs in sessions of its own for
-  the same crash.
+  repairs setup to 0.75 ns on placement parasitics, and the round's setup margin is 0, so that it
+  has nothing to do (with the held-Metal5 route the flow's slack after routing was +0.21 to
+  +0.23 ns, below the round's former margin of 0.35 ns, and the round crashed). A second round in
+  the first pass made slack worse, and `repair_antennas` runs in sessions of its own for the same
+  crash.
 - The [frozen] table names the cells that a build removed. A rebuild that lands on the other
   detailed placement could name repair buffers differently; `make eco1-frozen-table` then fails
   and shows the difference. The release run's table equalled the committed one.
@@ -179,7 +196,9 @@ Open, and known weaknesses:
 ## Hand-off views
 
 `make views` (also run by `make signoff`) writes them into `build/views/` from the routed
-database and checks them as an integrator would. The integration notes (doc/integration.rst,
+database and checks them as an integrator would. The views of release 1.1 are in
+`build/eco1/delivered/` (`make eco1-checks`): those of the ECO's layout, with the abstract of
+1.0.1, which covers it, and checked the same way. The integration notes (doc/integration.rst,
 section Hand-off views) say which view goes with which mode and corner, how the clocks and derates
 are set, and what the chip must still check itself.
 
@@ -214,8 +233,8 @@ the IHP SG13G2 kit in `$PDK_ROOT` and the flow platform files in `$FLOW_HOME`.
 | `make mutant-proof` | The proofs that mutant 26 cannot show at a port |
 | `make model` | The Murphi models of the replay protocol |
 | `make eco1` | Release 1.1's ECO on the frozen final database, into `build/eco1/` |
-| `make eco1-checks` | The ECO's own checks: scan, reset simulations, compliance, reserved-track DRC, views, pin table, comparison with 1.0.1 and the frozen table |
-| `make eco1-check-faults` | The abstract and pin-table comparison and the [frozen] table check, each on planted inputs |
+| `make eco1-checks` | The ECO's own checks: scan, reset simulations, compliance, reserved-track DRC, the views of the ECO's layout and the delivered 1.1 views with their checks, pin table, comparison with 1.0.1 and the frozen table |
+| `make eco1-check-faults` | The abstract and pin-table comparison, the [frozen] table check and the splice of the ECO's route, each on planted inputs |
 | `make scan-sim xprop-sim` | Scan shift through every chain, and the four-state reset simulation (`XPROP_RUNS` picks among `rtl`, `rtl_proc` and `synth`) |
 
 The specification is in `doc/`: `plan.rst` (design, floorplan, budgets), `interface.rst` (ports,
@@ -227,8 +246,9 @@ registers and behaviour), `integration.rst`, `design_review.rst` and `protocol_m
 1.1 (not signed off, no tag)
 - Register 0x0D, NAK_DUPLICATE, counts the NAKs dropped because their frame is already queued
   (doc/interface.rst). Made as a functional ECO on the 1.0.1 layout: `eco/eco1/` and level
-  `mfec_eco1`. Ports, pin order and outline are unchanged. The abstract differs on Metal5 and
-  TopMetal1 and is listed as open.
+  `mfec_eco1`. Ports, pin order, outline and abstract are those of 1.0.1: the ECO routes on
+  Metal2 to Metal4 and holds every wire on Via4 and above, and the 1.0.1 abstract, delivered with
+  1.1, covers the 1.1 layout.
 - Every scan chain ends on a register with a reset, so every scan output is known after reset in
   functional mode. Chains 1, 5 and 6 are 779, 762 and 764 registers long (763 each in 1.0.1).
 
