@@ -13,7 +13,8 @@ pending row for level `mfec`, and the project's own checks pass. The 1.0.1 figur
 the release run of commit 0fc61f7 (tag v1.0.1), a `make signoff` from a clean checkout with an
 empty build folder, which took 52 minutes (runs/2026-12-22-release-1.0.1.rst). Later commits
 leave the frozen design's sources, constraints and flow as they are and add release 1.1's ECO;
-the clean run of 14ac7e2 below signed level `mfec` off again (`SIGNOFF PASS mfec`, 30 passed).
+the clean runs of 14ac7e2 and 26b1194 signed level `mfec` off again (`SIGNOFF PASS mfec`, 30
+passed).
 
 Release 1.1, which adds register 0x0D (NAK_DUPLICATE) by a functional ECO on the 1.0.1 layout,
 is **not signed off** and has no tag. Its ECO now routes the touched nets on Metal2 to Metal4
@@ -24,7 +25,8 @@ stopped after 65 min 46 s in the ECO's antenna repair (DRT-0155). After the fix 
 ECO level was resumed in the same clone with `make signoff-eco1`, which redid the ECO from the
 antenna stage on (runs/2026-12-23-release-1.1-held-route-run.rst). That is not a clean run of
 one commit, so release 1.1 still lacks the clean run that it needs. It gave `SIGNOFF FAIL mfec_eco1`: 28 checks passed, `goals` is open on the pending `nets_rerouted` row, and `grid` and `ir` failed because the fillers and two antenna diodes placed after the spliced DEF was read back were on no supply (a DEF carries no global connection rules). That is fixed in 42c75df, whose rebuild in the working tree from that stage passes `grid`, `ir` and `slack`, but no full run of it has been made. Every ECO check of the resumed run passed, the abstract comparison included. The 1.1 figures are
-from the resumed run; later commits change only records and docs:
+from the resumed run; of the later commits, 42c75df changes `eco/eco1/load_def.tcl` as above and
+the rest change only records and docs:
 
 | Target | Specification | 1.1 (resumed release run) | Check |
 |---|---|---|---|
