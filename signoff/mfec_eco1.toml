@@ -133,15 +133,20 @@ to_ns = "traffic_end_ns"
 # ECO
 # The layout starts from the frozen level's final database. signoff/mfec_eco1.frozen.toml holds
 # the [frozen] table, with the cells that the ECO removed or moved and the clock sinks it added.
-# The synthesized difference gives 16 new flops, 882 cone cells with 882 nets, and 334 frozen cells
-# that feed only the 16 changed register inputs. Repair adds buffers and diodes to both sides.
+# The synthesized difference (eco/eco1/netlist_patch.py, build/eco1/diff/summary.json) gives 16
+# new flops and 167 cone cells with 167 nets. The cones stop at 49 frozen nets proven equal by
+# SAT and at 59 register outputs, 108 frozen nets that gain loads, and 42 frozen cells feed only
+# the 16 changed register inputs. The targets count each of those: a frozen net that gains loads
+# may need one fanout buffer, and every net of a cell made or removed and every net that gains a
+# load is routed again; the factor 2 on nets leaves room for the scan chain and the neighbours
+# that the router moves. Repair adds buffers and diodes to both sides.
 [[goal]]
 figure = "cells_added"
-max = 1125                         # 1.25 x (882 + 16)
+max = 363                          # 1.25 x (167 + 16 + 108)
 
 [[goal]]
 figure = "cells_removed"
-max = 420                          # 1.25 x 334
+max = 52                           # 1.25 x 42
 
 [[goal]]
 figure = "cells_moved"
@@ -149,4 +154,4 @@ max = 0                            # frozen cells are locked
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1800                         # 2 x (882 + 16)
+max = 666                          # 2 x (167 + 16 + 108 + 42)

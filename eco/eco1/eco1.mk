@@ -74,7 +74,7 @@ $(ECO1_DIFF)/new.json: $(ECO1_RESULTS)/1_synth.v
 
 $(ECO1_DIFF)/patch.tcl $(ECO1_DIFF)/summary.json &: $(ECO1_DIFF)/frozen.json $(ECO1_DIFF)/new.json eco/eco1/netlist_patch.py
 	python3 eco/eco1/netlist_patch.py --frozen $(ECO1_DIFF)/frozen.json --new $(ECO1_DIFF)/new.json \
-	  --twins "$(ECO1_TWINS)" --tcl $(ECO1_DIFF)/patch.tcl --summary $(ECO1_DIFF)/summary.json
+	  --twins "$(ECO1_TWINS)" --liberty $(FLOW_SLOW_LIB) --tcl $(ECO1_DIFF)/patch.tcl --summary $(ECO1_DIFF)/summary.json
 
 # PATCH
 # Cones, flops, clock, scan and dead logic on the frozen final database, with the touched nets
@@ -234,8 +234,10 @@ eco1-compare:
 	  --report $(ECO1_REPORTS)/views_compare.txt
 
 
-# The comparison and the table check, each on planted inputs
+# The cut-point proof of the netlist difference, the comparison and the table check, each on
+# planted inputs
 eco1-check-faults: $(VIEWS_DIR)/mfec.lef $(FLOW_REPORTS)/pin_order.rst
+	LIBERTY=$(FLOW_SLOW_LIB) python3 eco/eco1/test_netlist_patch.py
 	PYTHON_EXE=$(PYTHON_EXE) FLOW_TECH_LEF=$(FLOW_TECH_LEF) eco/eco1/check_faults.sh $(VIEWS_DIR)/mfec.lef $(FLOW_REPORTS)/pin_order.rst $(ECO1_RESULTS) \
 	  $(ECO1_DIR)/check_faults
 

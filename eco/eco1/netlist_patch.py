@@ -3,12 +3,19 @@
 import argparse
 import hashlib
 import json
+import random
 import re
 import sys
+
+try:
+    from pysat.solvers import Solver
+except ImportError:
+    raise SystemExit("netlist patch: FAIL: the python-sat package is missing (pip install python-sat)")
 
 SEQUENTIAL = ("sg13g2_dfrbp", "sg13g2_dfrbpq", "sg13g2_sdfrbp", "sg13g2_slgcp", "sg13g2_dllrq", "RM_IHPSG13")
 TIES = {"sg13g2_tiehi": 1, "sg13g2_tielo": 0}
 CLOCK_PINS = {"CLK"}
+BUFFERS = ("sg13g2_buf_",)
 
 
 class Netlist:
@@ -75,12 +82,183 @@ def port_bit(name, bits, index):
     return name if len(bits) == 1 else f"{name}[{index}]"
 
 
+# CELL FUNCTIONS
+# Each combinational output's function from the Liberty file, as a truth table over its inputs
+class Logic:
+    def __init__(self, path):
+        self.functions = {}
+        cell = pin = None
+        with open(path) as file:
+            for line in file:
+                match = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+                if match:
+                    cell, pin = match.group(1), None
+                    self.functions[cell] = {}
+                    continue
+                match = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]+)"', line)
+                if match and cell and pin:
+                    self.functions[cell][pin] = match.group(1)
+        self.compiled = {}
+
+    def evaluate(self, master, pin, values, mask):
+        """The output's value for input words of any width, mask giving the width"""
+        key = (master, pin)
+        if key not in self.compiled:
+            function = self.functions.get(master, {}).get(pin)
+            if function is None:
+                raise SystemExit(f"netlist patch: FAIL: no Liberty function for {master}/{pin}")
+            if not re.fullmatch(r"[\sA-Za-z0-9_()!*+^]+", function):
+                raise SystemExit(f"netlist patch: FAIL: Liberty function {function!r} of {master}/{pin} not understood")
+            text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+            text = re.sub(r"\b([A-Za-z]\w*)\b", r'v["\1"]', text)
+            self.compiled[key] = eval(f"lambda v, mask: ({text}) & mask")
+        return self.compiled[key](values, mask)
+
+
+# CUT POINTS
+# A net of a copied cone that computes the same function of the registers, macros and ports as a
+# net of the frozen netlist is taken from the layout instead of being copied. Random simulation of
+# both netlists proposes the pairs, and a SAT proof of each pair decides it.
+class Equivalence:
+    WORDS = 4096
+
+    def __init__(self, frozen, new, logic, seed=1):
+        self.frozen, self.new, self.logic = frozen, new, logic
+        self.mask = (1 << self.WORDS) - 1
+        self.random = random.Random(seed)
+        self.leaf_words = {}
+        self.values = {id(frozen): {}, id(new): {}}
+        self.by_signature = {}
+        # The frozen flow removes synthesis buffers, so a buffer's output is not in the layout; the
+        # buffer's input, with the same function, is a candidate of its own
+        for bit in sorted(b for b in frozen.driver if not isinstance(b, str)):
+            if self.leaf_key(frozen, bit) is not None:
+                continue
+            if frozen.cells[frozen.driver[bit][0]]["type"].startswith(BUFFERS):
+                continue
+            self.by_signature.setdefault(self.simulate(frozen, bit), []).append(bit)
+        self.proofs = 0
+        self.refuted = 0
+
+    # Registers, macros, ports and constants are shared by name between the two netlists
+    def leaf_key(self, netlist, bit):
+        if isinstance(bit, str):
+            return "const " + bit
+        source = netlist.driver.get(bit)
+        if source is None:
+            raise SystemExit(f"netlist patch: FAIL: bit {bit} has no driver")
+        if source[0] == "PORT":
+            return "port " + source[1]
+        name, pin = source
+        if netlist.is_sequential(name):
+            return f"register {name} {pin}"
+        if netlist.cells[name]["type"] in TIES:
+            return f"const {TIES[netlist.cells[name]['type']]}"
+        return None
+
+    def simulate(self, netlist, bit):
+        values = self.values[id(netlist)]
+        stack = [bit]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            key = self.leaf_key(netlist, current)
+            if key is not None:
+                if key.startswith("const"):
+                    values[current] = self.mask if key.endswith("1") else 0
+                else:
+                    if key not in self.leaf_words:
+                        self.leaf_words[key] = self.random.getrandbits(self.WORDS)
+                    values[current] = self.leaf_words[key]
+                stack.pop()
+                continue
+            name, pin = netlist.driver[current]
+            inputs = netlist.inputs(name)
+            missing = [b for b in inputs.values() if b not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            values[current] = self.logic.evaluate(netlist.cells[name]["type"], pin,
+                                                  {p: values[b] for p, b in inputs.items()}, self.mask)
+            stack.pop()
+        return values[bit]
+
+    # Tseitin clauses of a cone, one clause for each row of each cell's truth table
+    def encode(self, netlist, bit, variables, clauses, tag):
+        stack = [bit]
+        while stack:
+            current = stack.pop()
+            node = (tag, current)
+            key = self.leaf_key(netlist, current)
+            if key is not None:
+                if key not in variables:
+                    variables[key] = len(variables) + 1
+                    if key.startswith("const"):
+                        clauses.append([variables[key] if key.endswith("1") else -variables[key]])
+                variables[node] = variables[key]
+                continue
+            if node in variables:
+                continue
+            variables[node] = len(variables) + 1
+            name, pin = netlist.driver[current]
+            inputs = sorted(netlist.inputs(name).items())
+            master = netlist.cells[name]["type"]
+            stack.extend(b for _, b in inputs)
+            pending_inputs = [(p, b) for p, b in inputs]
+            clauses.append(("cell", node, master, pin, pending_inputs, tag))
+
+    def prove(self, frozen_bit, new_bit):
+        variables = {}
+        raw = []
+        self.encode(self.frozen, frozen_bit, variables, raw, "frozen")
+        self.encode(self.new, new_bit, variables, raw, "new")
+        clauses = []
+        for item in raw:
+            if item[0] != "cell":
+                clauses.append(item)
+                continue
+            _, node, master, pin, inputs, tag = item
+            output = variables[node]
+            literals = [variables[(tag, b)] for _, b in inputs]
+            for row in range(1 << len(inputs)):
+                values = {p: (row >> i) & 1 for i, (p, _) in enumerate(inputs)}
+                value = self.logic.evaluate(master, pin, values, 1)
+                clause = [-lit if (row >> i) & 1 else lit for i, lit in enumerate(literals)]
+                clause.append(output if value else -output)
+                clauses.append(clause)
+        a = variables[("frozen", frozen_bit)]
+        b = variables[("new", new_bit)]
+        clauses.append([a, b])
+        clauses.append([-a, -b])
+        self.proofs += 1
+        with Solver(name="cadical153", bootstrap_with=clauses) as solver:
+            differs = solver.solve()
+        if differs:
+            self.refuted += 1
+        return not differs
+
+    def match(self, new_bit, tries=4):
+        """A frozen bit proven equal to new_bit, or None"""
+        candidates = self.by_signature.get(self.simulate(self.new, new_bit), [])
+        for frozen_bit in candidates[:tries]:
+            if self.prove(frozen_bit, new_bit):
+                return frozen_bit
+        return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--frozen", required=True, help="frozen synthesized netlist as JSON")
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL as JSON")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--twins", required=True, help="flop and scan twin pairs, as in the flow settings")
+    parser.add_argument("--liberty", required=True, help="Liberty file that gives the cells' functions")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -132,13 +310,10 @@ def main():
                 targets.append((name, pin, bit))
 
     # CONES
-    # A cone stops at registers, macros, ports and constants, and at any net of the frozen
-    # netlist that has a name and the same structure, which the layout already drives
-    frozen_by_key = {}
-    for bit in frozen.driver:
-        name = frozen.public_name(bit)
-        if name is not None:
-            frozen_by_key.setdefault(frozen.key(bit), name)
+    # A cone stops at registers, macros, ports and constants, and at any net that computes the
+    # same function as a net of the frozen netlist, proven by SAT, which the layout already drives
+    equivalence = Equivalence(frozen, new, Logic(args.liberty))
+    cuts = {}
 
     cells = {}
     nets = {}
@@ -155,8 +330,12 @@ def main():
             return ["pin", name, pin]
         if new.cells[name]["type"] in TIES:
             return ["const", str(TIES[new.cells[name]["type"]])]
-        if key in frozen_by_key:
-            return ["net", frozen_by_key[key]]
+        if bit not in cuts:
+            cuts[bit] = equivalence.match(bit)
+        if cuts[bit] is not None:
+            frozen_cell, frozen_pin = frozen.driver[cuts[bit]]
+            net_names = sorted(frozen.names.get(cuts[bit], []))
+            return ["drv", frozen_cell, frozen_pin, net_names[0] if net_names else ""]
         net = nets.setdefault(bit, f"{args.prefix}net_{len(nets)}")
         if name not in cells:
             cells[name] = None
@@ -201,6 +380,10 @@ def main():
         for pin, bit in frozen.inputs(name).items():
             loads.setdefault(bit, []).append((name, pin))
     changed_inputs = {(t[0], t[1]) for t in targets if t[0] in changed_registers}
+    # A reused net and the buffers that lead to it in the synthesized netlist keep their loads
+    reused = set()
+    for bit in (b for b in cuts.values() if b is not None):
+        reused.add(bit)
     dead = set()
     grew = True
     while grew:
@@ -209,6 +392,8 @@ def main():
             if name in dead or frozen.is_sequential(name):
                 continue
             outputs = [bits[0] for pin, bits in cell["connections"].items() if cell["port_directions"][pin] == "output"]
+            if any(bit in reused for bit in outputs):
+                continue
             sinks = [sink for bit in outputs for sink in loads.get(bit, [])]
             if sinks and all(sink[0] in dead or sink in changed_inputs for sink in sinks):
                 dead.add(name)
@@ -227,6 +412,10 @@ def main():
         "cone_cells_by_master": count_by(new.cells[n]["type"] for n in cells),
         "leaf_counts": {kind: len(names) for kind, names in sorted(leaves.items())},
         "reused_nets": sorted(leaves.get("net", [])),
+        "reused_frozen_cells": sorted({ref.split()[0] for ref in leaves.get("drv", [])}),
+        "cut_candidates": len(cuts),
+        "cut_proofs": equivalence.proofs,
+        "cut_proofs_refuted": equivalence.refuted,
         "restructured_unchanged_inputs": restructured,
         "cone_nets": len(nets),
         "frozen_cells_feeding_only_changed_inputs": len(dead),
@@ -236,7 +425,8 @@ def main():
         out.write("\n")
     print(f"netlist patch: {len(new_registers)} new registers, {len(changed_registers)} changed, "
           f"{len(cells)} cone cells, {len(dead)} frozen cells that feed only changed inputs, "
-          f"{len(leaves.get('net', []))} frozen nets reused, "
+          f"{len(leaves.get('drv', []))} frozen nets reused at cut points ({equivalence.proofs} SAT proofs, "
+          f"{equivalence.refuted} candidates refuted), "
           f"{restructured} register inputs mapped differently by synthesis and left as they are")
 
 

@@ -130,6 +130,19 @@ proc ref_net {ref} {
       if {$net eq "NULL"} { error "frozen net [lindex $ref 1] is not in the layout" }
       return $net
     }
+    drv {
+      # A frozen net proven equal to a cone net, found by the cell that drives it, or by its name
+      # where the flow replaced that cell
+      set inst [$block findInst [db_name [lindex $ref 1]]]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [lindex $ref 2]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "[lindex $ref 1]/[lindex $ref 2] drives no net" }
+        return [$iterm getNet]
+      }
+      set net [$block findNet [db_name [lindex $ref 3]]]
+      if {$net eq "NULL" || [lindex $ref 3] eq ""} { error "frozen cell [lindex $ref 1] and net [lindex $ref 3] are not in the layout" }
+      return $net
+    }
     pin {
       set inst [$block findInst [db_name [lindex $ref 1]]]
       if {$inst eq "NULL"} { error "register [lindex $ref 1] is not in the layout" }

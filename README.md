@@ -218,7 +218,9 @@ are set, and what the chip must still check itself.
 
 The tools are the installed Yosys, OpenROAD, OpenSTA, Verilator, Icarus, KLayout, SymbiYosys with
 Yices (for `make mutant-proof`), rumur (for `make model`) and the sign-off command `signoff`, with
-the IHP SG13G2 kit in `$PDK_ROOT` and the flow platform files in `$FLOW_HOME`.
+the IHP SG13G2 kit in `$PDK_ROOT` and the flow platform files in `$FLOW_HOME`. The ECO's netlist
+difference imports the Python package python-sat (`pip install python-sat`) for its SAT proofs,
+and stops if it is missing; `make ci` does not use it.
 
 | Command | What it does |
 |---|---|
