@@ -86,7 +86,7 @@ $(ECO1_STAMPS)/patch.md5: eco/eco1/patch.tcl $(FLOW_LOAD) $(FLOW_RULE_FILES) $(F
 	$(flow_stamp)
 
 $(ECO1_RESULTS)/eco1_placed.odb $(ECO1_RESULTS)/eco1_placed.def $(ECO1_RESULTS)/eco1_touched.txt \
-  $(ECO1_RESULTS)/eco1_new_cells.txt &: $(ECO1_STAMPS)/patch.md5
+  $(ECO1_RESULTS)/eco1_new_cells.txt $(ECO1_RESULTS)/eco1_changed_pins.txt &: $(ECO1_STAMPS)/patch.md5
 	$(call eco1_step,eco1_patch,env $(ECO1_ENV) ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_PATCH=$(ECO1_DIFF)/patch.tcl \
 	  ECO_CHAINS=$(FLOW_REPORTS)/scan_chains.txt $(FLOW_OPENROAD) eco/eco1/patch.tcl)
 
@@ -104,7 +104,8 @@ $(ECO1_RESULTS)/eco1_all.guide: $(ECO1_STAMPS)/guides.md5
 	$(call eco1_step,eco1_guides,env $(ECO1_ENV) $(FLOW_OPENROAD) eco/eco1/guides.tcl)
 
 $(ECO1_STAMPS)/route.md5: eco/eco1/route.tcl $(FLOW_LOAD) $(FLOW_RULE_FILES) $(ECO1_RESULTS)/eco1_placed.def \
-  $(ECO1_RESULTS)/eco1_touched.txt $(ECO1_RESULTS)/eco1_new_cells.txt $(ECO1_RESULTS)/eco1_all.guide FORCE
+  $(ECO1_RESULTS)/eco1_touched.txt $(ECO1_RESULTS)/eco1_new_cells.txt $(ECO1_RESULTS)/eco1_changed_pins.txt \
+  $(ECO1_RESULTS)/eco1_all.guide FORCE
 	$(flow_stamp)
 
 # Up to five rounds: a held net that the router's violations name is freed in the next round

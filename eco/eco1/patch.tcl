@@ -700,6 +700,25 @@ foreach net $touched {
 set out [open $results_dir/eco1_touched.txt w]
 foreach net $touched { puts $out [$net getName] }
 close $out
+# The touched nets' pins whose connection the patch made: those of new cells, and frozen pins that
+# were on another net or on none. route.tcl lets other nets move around these pins only; a frozen
+# pin that kept its net keeps the access that its neighbours left it.
+set before_pin [dict create]
+dict for {name pins} $before_nets {
+  foreach pin $pins { dict set before_pin $pin $name }
+}
+set changed_pins 0
+set out [open $results_dir/eco1_changed_pins.txt w]
+foreach net $touched {
+  foreach iterm [$net getITerms] {
+    set pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    if {[dict exists $before_pin $pin] && [dict get $before_pin $pin] eq [$net getName]} continue
+    puts $out $pin
+    incr changed_pins
+  }
+}
+close $out
+note "patch: $changed_pins pins of the touched nets newly connected"
 # The cells that the frozen design did not have, around which route.tcl lets other nets move
 set out [open $results_dir/eco1_new_cells.txt w]
 foreach inst [$block getInsts] {

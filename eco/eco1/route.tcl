@@ -2,7 +2,7 @@
 # A scratch session on the patched DEF. The touched nets are routed on Metal2 to Metal4, which
 # leaves Metal5 and TopMetal1, which the abstract draws shape by shape, as they were.
 # - An untouched net may move, on Metal2 to Metal4, where it passes within 5 um of a new cell or
-#   2 um of a touched net's pin, unless it has a shape on Via4 or above or is a clock trunk. It
+#   2 um of a pin that the patch connected, unless it has a shape on Via4 or above or is a clock trunk. It
 #   keeps its wires and the guides of the frozen route (guides.tcl), with those above Metal4
 #   moved to Metal4.
 # - Every other net becomes special, its wires fixed shapes of its own, so that the router does
@@ -169,8 +169,12 @@ if {[file exists $results_dir/eco1_route_free.txt]} {
   close $file
 }
 
-# Places where an untouched net may move: new cells, bloated by 5 um, and the touched nets' pins,
-# by 2 um, in bins of 20 um
+# Places where an untouched net may move: new cells, bloated by 5 um, and the pins that the patch
+# connected (eco1_changed_pins.txt), by 2 um, in bins of 20 um. The router routes every free net
+# again, and about one in three moves. With all pins of the touched nets as places, 1,875 nets were
+# free and 670 moved around a patch of 341 touched nets, 504 of them with no change within 5 um of
+# a new cell: near frozen pins that kept their nets, whose access the held neighbours had left as
+# it was. (New cells bloated by 2 um instead: 1,707 free, 681 moved after four rounds.)
 set bin [expr {20 * $dbu}]
 set hot [dict create]
 proc add_hot {x1 y1 x2 y2} {
@@ -206,15 +210,25 @@ foreach name [split [string trim [read $file]] "\n"] {
 }
 close $file
 if {$new_count == 0} { error "no new cell listed" }
-foreach net [dict values $touched] {
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} { set x [expr {([$box xMin] + [$box xMax]) / 2}]; set y [expr {([$box yMin] + [$box yMax]) / 2}] }
-    set margin [expr {2 * $dbu}]
-    add_hot [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $margin}] [expr {$y + $margin}]
+set pin_count 0
+set file [open $results_dir/eco1_changed_pins.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign $line inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { error "cell $inst_name of a changed pin is not in the patched DEF" }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![dict exists $touched [[$iterm getNet] getName]]} {
+    error "changed pin $inst_name/$pin_name is not on a touched net"
   }
+  set box [$inst getBBox]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { set x [expr {([$box xMin] + [$box xMax]) / 2}]; set y [expr {([$box yMin] + [$box yMax]) / 2}] }
+  set margin [expr {2 * $dbu}]
+  add_hot [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $margin}] [expr {$y + $margin}]
+  incr pin_count
 }
+close $file
+if {$pin_count == 0} { error "no changed pin listed" }
 
 set held 0
 set held_shapes 0
