@@ -207,3 +207,43 @@ timed. Each row's record is the file named.
      - 0
      - 668,770 um2 cells
      - 2026-12-23-release-1.1-held-route-run.rst
+   * - ECO 1 with cut cones, working tree (``make signoff-eco1``)
+     - c25d9dd
+     - ``mfec_eco1`` FAIL on record (old recorded slack), open on goals
+     - +0.297 (``mfec_eco1``)
+     - 0
+     - +0.044 (fast)
+     - 
+     - 0
+     - 664,183 um2 cells
+     - 2026-12-23-eco1-cut-cones.rst
+   * - ECO 1 with cut cones and connected-pin route, working tree (``--only frozen,goals,slack``; ``--record``)
+     - dff8fb2
+     - routed ECO, partial sign-off
+     - +0.262 (``mfec_eco1``)
+     - 0
+     - +0.044 (fast)
+     - 
+     - not run
+     - 664,183 um2 cells
+     - 2026-12-23-eco1-cut-cones.rst
+   * - Clean ``make signoff`` of the whole-cone ECO, stopped by hand in its ECO route
+     - ea3f20c
+     - ``mfec`` signed off; ECO superseded, no result
+     - +0.449 (``mfec``)
+     - 0
+     - +0.045 (fast)
+     - 
+     - 0
+     - 
+     - 2026-12-23-eco1-cut-cones.rst
+   * - Release 1.1 run (clean ``make signoff``, both levels, 3,999 s)
+     - 8f51544
+     - ``mfec`` signed off; ``mfec_eco1`` OPEN on the pending nets_rerouted row only
+     - +0.226 (``mfec_eco1``)
+     - 0
+     - +0.045 (fast)
+     - 
+     - 0
+     - 664,208 um2, 35,121 placed cells
+     - 2026-12-23-eco1-cut-cones.rst
