@@ -11,9 +11,10 @@ eco_results=$3
 work=$4
 python=${PYTHON_EXE:-python3}
 tech_lef=${FLOW_TECH_LEF:?the technology LEF is not set}
+cell_lef=${FLOW_CELL_LEF:?the standard-cell LEF is not set}
 
 for file in "$frozen_lef" "$frozen_pins" "$eco_results/6_final.def" "$eco_results/eco1_placed.def" \
-  "$eco_results/eco1_route.def" "$eco_results/eco1_touched.txt"; do
+  "$eco_results/eco1_route.def" "$eco_results/eco1_touched.txt" "$eco_results/eco1_new_cells.txt"; do
   [ -f "$file" ] || { echo "eco1-check-faults: FAIL: no $file"; exit 1; }
 done
 rm -rf "$work"
@@ -113,7 +114,8 @@ splice_case() {
   cases=$((cases + 1))
   if "$python" eco/eco1/splice_def.py --placed "$eco_results/eco1_placed.def" --routed "$routed" \
       --touched "$eco_results/eco1_touched.txt" --out "$work/$name.def" --report "$work/$name.txt" \
-      --tech-lef "$tech_lef" --drc "$drc" > "$work/$name.log" 2>&1; then
+      --tech-lef "$tech_lef" --drc "$drc" --cell-lef "$cell_lef" --new-cells "$eco_results/eco1_new_cells.txt" \
+      > "$work/$name.log" 2>&1; then
     echo "$name: MISS (passed)"
     misses=$((misses + 1))
   elif grep -qF -- "$line" "$work/$name.log"; then
@@ -140,7 +142,9 @@ splice_case splice_touched_violation "routing violations on nets that the route 
   "$work/route_touched_violation.rpt"
 
 # A net that the router was free to move: its paths written in another order keep it as it was;
-# one point moved by a track replaces it.
+# one point moved by a track gives it its frozen wiring back, which nothing new comes near; a
+# touched net's shape planted 0.2 um beyond the end of that frozen wire (the spacing is 0.21)
+# keeps the moved wiring.
 # The planting takes a net that the router left as it was in the patched DEF
 "$python" - "$eco_results/eco1_placed.def" "$eco_results/eco1_route.def" "$eco_results/eco1_touched.txt" "$work" <<'PLANT'
 import re, sys
@@ -181,6 +185,27 @@ open(f"{work}/route_reordered.def", "w").write("\n".join(swapped))
 shifted = list(routed)
 shifted[paths[0]] = re.sub(r"\( (\d+) (\d+) \)", lambda m: f"( {int(m.group(1)) + 480} {m.group(2)} )", routed[paths[0]], count=1)
 open(f"{work}/route_shifted.def", "w").write("\n".join(shifted))
+# The frozen wire of the first path, from its first point away from its second, ends half a width
+# beyond the point; the planted shape starts 200 nm further on and is 200 nm square
+match = re.match(r"^ +NEW (Metal[234]) \( (\d+) (\d+) \) \( (\S+) (\S+) \)", routed[paths[0]])
+layer, x, y = match.group(1), int(match.group(2)), int(match.group(3))
+x2 = x if match.group(4) == "*" else int(match.group(4))
+y2 = y if match.group(5) == "*" else int(match.group(5))
+half = {"Metal2": 100, "Metal3": 100, "Metal4": 100}[layer]
+if y2 == y:
+    step = -1 if x2 > x else 1
+    near, far = half + 200, half + 400
+    box = (min(step * near, step * far), -half, max(step * near, step * far), half)
+else:
+    step = -1 if y2 > y else 1
+    near, far = half + 200, half + 400
+    box = (-half, min(step * near, step * far), half, max(step * near, step * far))
+touched_routed = next(name for name in routed_nets if name in touched and "+ ROUTED" in " ".join(routed[routed_nets[name][0]:routed_nets[name][1] + 1]))
+last = routed_nets[touched_routed][1]
+blocked = list(shifted)
+blocked[last] = blocked[last].rstrip().rstrip(";").rstrip()
+blocked.insert(last + 1, f"      NEW {layer} ( {x} {y} ) RECT ( {box[0]} {box[1]} {box[2]} {box[3]} ) ;")
+open(f"{work}/route_blocked.def", "w").write("\n".join(blocked))
 PLANT
 free=$(cat "$work/free_net.txt" 2>/dev/null)
 [ -n "$free" ] || { echo "eco1-check-faults: FAIL: no free net to plant"; exit 1; }
@@ -189,17 +214,21 @@ free_case() {
   cases=$((cases + 1))
   if ! "$python" eco/eco1/splice_def.py --placed "$eco_results/eco1_placed.def" --routed "$work/route_$name.def" \
       --touched "$eco_results/eco1_touched.txt" --out "$work/splice_$name.def" --report "$work/splice_$name.txt" \
-      --tech-lef "$tech_lef" --drc "$eco_results/eco1_route_drc.rpt" > "$work/splice_$name.log" 2>&1; then
+      --tech-lef "$tech_lef" --drc "$eco_results/eco1_route_drc.rpt" --cell-lef "$cell_lef" \
+      --new-cells "$eco_results/eco1_new_cells.txt" > "$work/splice_$name.log" 2>&1; then
     echo "splice_$name: MISS (failed)"
     misses=$((misses + 1))
   elif grep -qxF "moved: $free" "$work/splice_$name.txt"; then
     [ "$verdict" = moved ] && echo "splice_$name: as planted" || { echo "splice_$name: MISS ($free replaced)"; misses=$((misses + 1)); }
+  elif grep -qxF "restored: $free" "$work/splice_$name.txt"; then
+    [ "$verdict" = restored ] && echo "splice_$name: as planted" || { echo "splice_$name: MISS ($free given its frozen wiring back)"; misses=$((misses + 1)); }
   else
     [ "$verdict" = kept ] && echo "splice_$name: as planted" || { echo "splice_$name: MISS ($free kept)"; misses=$((misses + 1)); }
   fi
 }
 free_case reordered kept
-free_case shifted moved
+free_case shifted restored
+free_case blocked moved
 
 if [ "$misses" -ne 0 ]; then
   echo "eco1-check-faults: FAIL, $misses of $cases cases missed"

@@ -95,7 +95,8 @@ $(ECO1_RESULTS)/eco1_placed.odb $(ECO1_RESULTS)/eco1_placed.def $(ECO1_RESULTS)/
 # routes them in detail on Metal2 to Metal4 in a session of their own, in which the nets near the
 # new cells may move below Metal5 and every other net is special, its wires fixed shapes;
 # splice_def.py puts the changed wiring into the patched DEF, whose other nets keep their wires as
-# they were, and load_def.tcl reads that DEF.
+# they were, gives a moved net its frozen wiring back where that stays clear of the new shapes,
+# and load_def.tcl reads that DEF.
 $(ECO1_STAMPS)/guides.md5: eco/eco1/guides.tcl $(FLOW_LOAD) $(FLOW_RULE_FILES) $(ECO1_RESULTS)/eco1_placed.odb \
   $(ECO1_RESULTS)/eco1_touched.txt FORCE
 	$(flow_stamp)
@@ -125,10 +126,11 @@ $(ECO1_RESULTS)/eco1_route.def $(ECO1_RESULTS)/eco1_route_drc.rpt &: $(ECO1_STAM
 	done
 
 $(ECO1_RESULTS)/eco1_patch.def: $(ECO1_RESULTS)/eco1_placed.def $(ECO1_RESULTS)/eco1_route.def \
-  $(ECO1_RESULTS)/eco1_route_drc.rpt $(ECO1_RESULTS)/eco1_touched.txt eco/eco1/splice_def.py
+  $(ECO1_RESULTS)/eco1_route_drc.rpt $(ECO1_RESULTS)/eco1_touched.txt $(ECO1_RESULTS)/eco1_new_cells.txt eco/eco1/splice_def.py
 	$(call eco1_step,eco1_splice,$(PYTHON_EXE) eco/eco1/splice_def.py --placed $(ECO1_RESULTS)/eco1_placed.def \
 	  --routed $(ECO1_RESULTS)/eco1_route.def --touched $(ECO1_RESULTS)/eco1_touched.txt --out $@ \
-	  --report $(ECO1_REPORTS)/eco1_splice.txt --tech-lef $(FLOW_TECH_LEF) --drc $(ECO1_RESULTS)/eco1_route_drc.rpt)
+	  --report $(ECO1_REPORTS)/eco1_splice.txt --tech-lef $(FLOW_TECH_LEF) --drc $(ECO1_RESULTS)/eco1_route_drc.rpt \
+	  --cell-lef $(FLOW_CELL_LEF) --new-cells $(ECO1_RESULTS)/eco1_new_cells.txt)
 
 $(ECO1_STAMPS)/load.md5: eco/eco1/load_def.tcl $(FLOW_LOAD) $(ECO1_RESULTS)/eco1_patch.def $(ECO1_RESULTS)/eco1_placed.odb FORCE
 	$(flow_stamp)
@@ -239,7 +241,7 @@ eco1-compare:
 # planted inputs
 eco1-check-faults: $(VIEWS_DIR)/mfec.lef $(FLOW_REPORTS)/pin_order.rst
 	LIBERTY=$(FLOW_SLOW_LIB) python3 eco/eco1/test_netlist_patch.py
-	PYTHON_EXE=$(PYTHON_EXE) FLOW_TECH_LEF=$(FLOW_TECH_LEF) eco/eco1/check_faults.sh $(VIEWS_DIR)/mfec.lef $(FLOW_REPORTS)/pin_order.rst $(ECO1_RESULTS) \
+	PYTHON_EXE=$(PYTHON_EXE) FLOW_TECH_LEF=$(FLOW_TECH_LEF) FLOW_CELL_LEF=$(FLOW_CELL_LEF) eco/eco1/check_faults.sh $(VIEWS_DIR)/mfec.lef $(FLOW_REPORTS)/pin_order.rst $(ECO1_RESULTS) \
 	  $(ECO1_DIR)/check_faults
 
 endif

@@ -12,6 +12,15 @@ nets keep their wiring exactly. The splice fails when a net is missing on either
 connections differ, a replaced net's wiring has a shape on Via4 or above that the net did not
 have before, or it names a via that neither DEF defines.
 
+A free net that the router moved gets its frozen wiring back where that wiring keeps the
+technology LEF's spacing from every shape that the splice writes anew: the touched nets' wiring,
+the wiring of the moved nets that stay replaced, and the new cells' pins and obstructions. The
+spacing taken is the largest of each layer's table for any parallel run (the wide-metal figure
+wherever either side has a wide part), and on a cut layer the distance within which adjacent
+cuts count, so that no cut gains a neighbour. The frozen wiring of all other nets was there beside it in the frozen layout. The
+choice is made to a fixed point, since each net given back takes its new shapes out of the way
+of the others.
+
 The router's remaining violations are judged here, where it is known which nets changed. A
 violation between nets that all keep their wiring as the frozen layout had it (held nets, and
 free nets whose shapes did not change) is a pair of wires that the frozen layout already had;
@@ -231,6 +240,230 @@ def same_shapes(first, second):
     return True
 
 
+def tech_lef_vias(tech_lef, units):
+    """Shapes of each via that the technology LEF defines: {name: [(layer, Box)]}."""
+    vias, name, layer = {}, None, None
+    with open(tech_lef) as file:
+        for line in file:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0].upper() == "VIA" and len(words) >= 2 and name is None:
+                name, layer = words[1], None
+                vias[name] = []
+            elif name is None:
+                continue
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT":
+                if layer is None:
+                    raise SpliceError(f"via {name} in {tech_lef}: RECT without a layer")
+                x1, y1, x2, y2 = (round(float(value) * units) for value in words[1:5])
+                vias[name].append((layer, kdb.Box(x1, y1, x2, y2)))
+            elif words[0] in ("POLYGON", "MASK"):
+                raise SpliceError(f"via {name} in {tech_lef}: {words[0]} not handled")
+    if not vias:
+        raise SpliceError(f"{tech_lef} defines no via")
+    return vias
+
+
+def spacing_rules(tech_lef, units):
+    """Spacing to keep on each routing and cut layer, from the technology LEF, as
+    {layer: (space, wide width, wide space)} in database units. A routing layer's space is the
+    largest of its table's first row (whatever the parallel run), the wide space the largest of
+    its second row, from that row's width. A cut layer's space is the largest of its spacings and
+    of the distance within which adjacent cuts are counted, so that no cut gains a neighbour."""
+    rules, layer, kind, table = {}, None, None, None
+    with open(tech_lef) as file:
+        text = file.read()
+    for block in re.finditer(r"^LAYER (\S+)(.*?)^END \1\b", text, re.M | re.S):
+        layer, body = block.group(1), block.group(2)
+        kind = re.search(r"^\s*TYPE\s+(\S+)", body, re.M)
+        if not kind:
+            continue
+        if kind.group(1) == "ROUTING":
+            table = re.search(r"PARALLELRUNLENGTH([^;]*);", body)
+            if not table:
+                simple = [float(value) for value in re.findall(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)]
+                if simple:
+                    rules[layer] = (round(max(simple) * units), 0, 0)
+                continue
+            rows = re.findall(r"WIDTH\s+([\d.]+)((?:\s+[\d.]+)+)", table.group(1))
+            if len(rows) < 2:
+                raise SpliceError(f"{layer}: spacing table with fewer than two rows")
+            first = max(float(value) for value in rows[0][1].split())
+            wide = max(float(value) for value in rows[1][1].split())
+            rules[layer] = (round(first * units), round(float(rows[1][0]) * units), round(wide * units))
+        elif kind.group(1) == "CUT":
+            values = [float(value) for value in re.findall(r"^\s*SPACING\s+([\d.]+)", body, re.M)]
+            values += [float(value) for value in re.findall(r"WITHIN\s+([\d.]+)", body)]
+            if values:
+                rules[layer] = (round(max(values) * units), 0, 0)
+    for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3"):
+        if name not in rules:
+            raise SpliceError(f"{tech_lef} gives no spacing for {name}")
+    return rules
+
+
+def def_via_shapes(name, lines):
+    """Shapes of a via of a DEF's VIAS section, either a via rule's cut array or RECTs."""
+    text = " ".join(lines)
+    if "+ VIARULE" in text:
+        def numbers(key, count):
+            match = re.search(r"\+ " + key + r"((?:\s+-?\d+){%d})" % count, text)
+            return [int(value) for value in match.group(1).split()] if match else None
+        cut = numbers("CUTSIZE", 2)
+        spacing = numbers("CUTSPACING", 2)
+        enclosure = numbers("ENCLOSURE", 4)
+        layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", text)
+        if not (cut and spacing and enclosure and layers):
+            raise SpliceError(f"via {name}: rule via without its cut size, spacing, enclosure or layers")
+        if re.search(r"\+ (PATTERN|OFFSET|ORIGIN)\b", text):
+            raise SpliceError(f"via {name}: PATTERN, OFFSET or ORIGIN not handled")
+        rows, columns = numbers("ROWCOL", 2) or [1, 1]
+        width = columns * cut[0] + (columns - 1) * spacing[0]
+        height = rows * cut[1] + (rows - 1) * spacing[1]
+        left, bottom = -(width // 2), -(height // 2)
+        shapes = []
+        for row in range(rows):
+            for column in range(columns):
+                x = left + column * (cut[0] + spacing[0])
+                y = bottom + row * (cut[1] + spacing[1])
+                shapes.append((layers.group(2), kdb.Box(x, y, x + cut[0], y + cut[1])))
+        array = kdb.Box(left, bottom, left + width, bottom + height)
+        shapes.append((layers.group(1), array.enlarged(enclosure[0], enclosure[1])))
+        shapes.append((layers.group(3), array.enlarged(enclosure[2], enclosure[3])))
+        return shapes
+    shapes = []
+    for layer, x1, y1, x2, y2 in re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+        shapes.append((layer, kdb.Box(int(x1), int(y1), int(x2), int(y2))))
+    if not shapes:
+        raise SpliceError(f"via {name}: neither a rule via nor RECTs")
+    return shapes
+
+
+def net_geometry(shapes, via_shapes):
+    """A net's wiring (wiring_shapes) as one region per layer, via pads and cuts included."""
+    vias, regions = shapes
+    geometry = {layer: region.dup() for layer, region in regions.items()}
+    for (name, x, y), count in vias.items():
+        if name not in via_shapes:
+            raise SpliceError(f"via {name} has no known shapes")
+        for layer, box in via_shapes[name]:
+            geometry.setdefault(layer, kdb.Region()).insert(box.moved(x, y))
+    return {layer: region.merged() for layer, region in geometry.items()}
+
+
+def cell_lef_shapes(cell_lef, units):
+    """Size and shapes on each layer of each macro of the cells' LEF, pins and obstructions."""
+    macros, name, layer, size = {}, None, None, None
+    with open(cell_lef) as file:
+        for line in file:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name, layer, size = words[1], None, None
+                macros[name] = [None, []]
+            elif name is None:
+                continue
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+            elif words[0] == "SIZE":
+                macros[name][0] = (round(float(words[1]) * units), round(float(words[3]) * units))
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT":
+                x1, y1, x2, y2 = (round(float(value) * units) for value in words[1:5])
+                macros[name][1].append((layer, kdb.Box(x1, y1, x2, y2)))
+            elif words[0] == "POLYGON":
+                macros[name][1].append((layer, None))
+    return macros
+
+
+def placed_cell_geometry(lines, span, names, macros):
+    """Shapes of the named cells as the DEF places them, one region per layer."""
+    wanted = set(names)
+    geometry = {}
+    found = set()
+    for name, first, last in statements(lines, *span):
+        if name not in wanted:
+            continue
+        text = " ".join(lines[first:last + 1])
+        match = re.match(r"^\s*-\s+\S+\s+(\S+).*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", text)
+        if not match:
+            raise SpliceError(f"cell {name} is not placed")
+        master, x, y, orient = match.group(1), int(match.group(2)), int(match.group(3)), match.group(4)
+        if master not in macros or macros[master][0] is None:
+            raise SpliceError(f"cell {name}: master {master} is not in the cells' LEF")
+        (width, height), shapes = macros[master]
+        transforms = {"N": kdb.Trans(0, False, 0, 0), "FS": kdb.Trans(0, True, 0, height),
+                      "S": kdb.Trans(2, False, width, height), "FN": kdb.Trans(2, True, width, 0)}
+        if orient not in transforms:
+            raise SpliceError(f"cell {name}: orientation {orient} not handled")
+        place = kdb.Trans(x, y) * transforms[orient]
+        for layer, box in shapes:
+            if box is None:
+                raise SpliceError(f"cell {name}: master {master} has a polygon, not handled")
+            geometry.setdefault(layer, kdb.Region()).insert(place * box)
+        found.add(name)
+    missing = sorted(wanted - found)
+    if missing:
+        raise SpliceError(f"{len(missing)} new cells are not in the patched DEF, such as {missing[0]}")
+    return {layer: region.merged() for layer, region in geometry.items()}
+
+
+def restorable(moved, old_geometry, new_geometry, fixed_geometry, clearance):
+    """The moved nets whose old wiring keeps the clearance from every new shape that stays.
+
+    old_geometry and new_geometry give each moved net's regions per layer before and after the
+    route; fixed_geometry the regions of what stays new whatever is given back (touched nets and
+    new cells); clearance, for each layer, the spacing to keep and the width from which a wider
+    spacing (the third figure) holds. All moved nets are first taken as given back. A net whose old wiring comes within
+    the clearance of a fixed shape, or of the new wiring of a net that is not given back, keeps
+    its new wiring, which then stands in the way of the others; this repeats until none changes.
+    Old wiring beside old wiring is as the frozen layout had it, and new beside new as the
+    router left it."""
+    def conflicts(name, obstacles):
+        for layer, region in old_geometry[name].items():
+            if layer not in obstacles or region.is_empty():
+                continue
+            if layer not in clearance:
+                raise SpliceError(f"net {name}: no clearance known for {layer}")
+            space, wide_width, wide_space = clearance[layer]
+            reach = max(space, wide_space)
+            window = kdb.Region(region.bbox().enlarged(reach + 1, reach + 1))
+            others = (obstacles[layer] & window) - (new_geometry[name].get(layer, kdb.Region()) & window)
+            if others.is_empty():
+                continue
+            if not (region & others).is_empty():
+                return True
+            # The wide-metal spacing wherever either side has a part of the wide width
+            if wide_width and not (region.sized(-(wide_width // 2)).is_empty() and others.sized(-(wide_width // 2)).is_empty()):
+                space = wide_space
+            if not region.separation_check(others, space, False, kdb.Metrics.Euclidian).is_empty():
+                return True
+        return False
+
+    restored = set(moved)
+    while True:
+        obstacles = {}
+        for layer, region in fixed_geometry.items():
+            obstacles.setdefault(layer, kdb.Region()).insert(region)
+        for name in moved:
+            if name in restored:
+                continue
+            for layer, region in new_geometry[name].items():
+                obstacles.setdefault(layer, kdb.Region()).insert(region)
+        obstacles = {layer: region.merged() for layer, region in obstacles.items()}
+        dropped = {name for name in restored if conflicts(name, obstacles)}
+        if not dropped:
+            return restored
+        restored -= dropped
+
+
 def violations(path):
     """The router's violations as (type, sources, where) from its report."""
     found = []
@@ -272,6 +505,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--drc", required=True, help="the router's violation report")
+    parser.add_argument("--cell-lef", required=True, help="the standard cells' LEF, for the new cells' shapes")
+    parser.add_argument("--new-cells", required=True, help="the cells that the patch made, one a line")
     args = parser.parse_args()
 
     with open(args.placed) as file:
@@ -312,12 +547,21 @@ def main():
     widths = layer_widths(args.tech_lef)
     placed_vias = via_names(placed, placed_sections.get("VIAS"))
     routed_vias = via_names(routed, routed_sections.get("VIAS"))
-    layer_counts = Counter()
-    wired = 0
+    net_layers = {}
     new_vias = {}
     replacement = {}
     moved, rewritten, unchanged = [], 0, 0
     held = 0
+    # Each replaced net's regions per layer: before the route (moved nets) and after it
+    old_geometry, new_geometry = {}, {}
+    units = 1000
+    for line in placed[:placed_sections["NETS"][0]]:
+        match = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
+        if match:
+            units = int(match.group(1))
+    via_shapes = tech_lef_vias(args.tech_lef, units)
+    for name, lines in list(placed_vias.items()) + list(routed_vias.items()):
+        via_shapes[name] = def_via_shapes(name, lines)
     for name in sorted(routed_nets):
         # A held net is special in the routed DEF, which lists its connections under NETS too
         if name in routed_special and name not in touched:
@@ -351,6 +595,9 @@ def main():
         for (via, x, y), count in new_shapes[0].items():
             if via_layer_pair(via, routed_vias)[1] not in ALLOWED_LAYERS and old_shapes[0][(via, x, y)] < count:
                 raise SpliceError(f"net {name} has a new via {via} at {x} {y}, above Metal4")
+        new_geometry[name] = net_geometry(new_shapes, via_shapes)
+        if name not in touched:
+            old_geometry[name] = net_geometry(old_shapes, via_shapes)
         layers, vias = wiring_layers_and_vias(wiring, name)
         for via in vias:
             if via in routed_vias:
@@ -358,11 +605,36 @@ def main():
                     new_vias[via] = routed_vias[via]
                 elif routed_vias[via] != placed_vias[via]:
                     raise SpliceError(f"via {via} is defined otherwise in the routed DEF")
-        for layer in layers:
-            layer_counts[layer] += 1
-        if wiring:
-            wired += 1
+        net_layers[name] = (layers, bool(wiring))
         replacement[placed_nets[name][0]] = (placed_nets[name][1], text)
+
+    # Moved nets whose frozen wiring stays clear of every new shape keep it
+    with open(args.new_cells) as file:
+        new_cells = [line.strip() for line in file if line.strip()]
+    if not new_cells:
+        raise SpliceError(f"{args.new_cells} lists no cell")
+    if "COMPONENTS" not in placed_sections:
+        raise SpliceError("the patched DEF has no COMPONENTS section")
+    cell_geometry = placed_cell_geometry(placed, placed_sections["COMPONENTS"], new_cells,
+                                         cell_lef_shapes(args.cell_lef, units))
+    fixed_geometry = {}
+    for source in [cell_geometry] + [new_geometry[name] for name in touched]:
+        for layer, region in source.items():
+            fixed_geometry.setdefault(layer, kdb.Region()).insert(region)
+    fixed_geometry = {layer: region.merged() for layer, region in fixed_geometry.items()}
+    clearance = spacing_rules(args.tech_lef, units)
+    restored = restorable(moved, old_geometry, new_geometry, fixed_geometry, clearance)
+    for name in restored:
+        del replacement[placed_nets[name][0]]
+    restored_list = sorted(restored)
+    moved = [name for name in moved if name not in restored]
+    layer_counts = Counter()
+    wired = 0
+    for name, (layers, has_wiring) in net_layers.items():
+        if name in restored:
+            continue
+        layer_counts.update(layers)
+        wired += has_wiring
 
     # The router's violations
     changed = touched | set(moved)
@@ -405,18 +677,20 @@ def main():
     with open(args.out, "w") as file:
         file.write("\n".join(out))
 
-    lines = [f"splice: {len(touched_names)} touched nets, {wired} of the replaced nets with wiring",
-             f"splice: {len(moved)} other nets moved by the router, replaced",
+    lines = [f"splice: {len(touched_names)} touched nets, {wired} of the nets routed again with wiring",
+             f"splice: {len(moved) + len(restored_list)} other nets moved by the router: {len(moved)} replaced, "
+             f"{len(restored_list)} given their frozen wiring back, clear of new shapes",
              f"splice: {rewritten} other nets written otherwise with the same shapes, and {unchanged} written alike: kept",
              f"splice: {held + len(set(placed_nets) - set(routed_nets))} held nets kept",
              "splice: replaced nets by layer: " + ", ".join(f"{layer} {count}" for layer, count in sorted(layer_counts.items())),
              f"splice: {len(new_vias)} via definitions added",
              f"splice: {len(standing)} router violations between nets that keep the frozen wiring, let stand"]
     lines += [f"moved: {name}" for name in moved]
+    lines += [f"restored: {name}" for name in restored_list]
     lines += [f"standing: {text}" for text in standing]
     with open(args.report, "w") as file:
         file.write("\n".join(lines) + "\n")
-    print("\n".join(line for line in lines if not line.startswith(("moved: ", "standing: "))))
+    print("\n".join(line for line in lines if not line.startswith(("moved: ", "restored: ", "standing: "))))
 
 
 if __name__ == "__main__":
