@@ -247,3 +247,23 @@ timed. Each row's record is the file named.
      - 0
      - 664,208 um2, 35,121 placed cells
      - 2026-12-23-eco1-cut-cones.rst
+   * - ECO 1 splice giving moved nets their frozen wiring back, on the route of 8f51544's release run (``signoff run`` of ``mfec_eco1``)
+     - 2a3da1f
+     - routed ECO, full sign-off run (goals failed only on the stale pending row)
+     - +0.224 (``mfec_eco1``)
+     - 0
+     - +0.045 (fast)
+     - 
+     - 0
+     - 664,203 um2 cells
+     - 2026-12-23-eco1-restore.rst
+   * - Release 1.1 run (clean ``make signoff``, both levels, 4,293 s)
+     - a1fd607
+     - ``mfec`` and ``mfec_eco1`` signed off
+     - +0.224 (``mfec_eco1``)
+     - 0
+     - +0.045 (fast)
+     - 
+     - 0
+     - 664,203 um2, 35,120 placed cells
+     - 2026-12-23-eco1-restore.rst

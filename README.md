@@ -8,45 +8,46 @@ cycle. It is one flat block in IHP SG13G2 at 133.33 MHz.
 
 <img src="doc/layout.png" width="600" alt="Routed layout, SRAM stacks at the west and east edges">
 
-The design is **signed off** at release 1.0.1: the sign-off command gives `SIGNOFF PASS` with no
-pending row for level `mfec`, and the project's own checks pass. The 1.0.1 figures below are from
+The design is **signed off** at release 1.1 (tag v1.1, commit a1fd607) and at release 1.0.1 (tag
+v1.0.1): the sign-off command gives `SIGNOFF PASS` for levels `mfec_eco1` and `mfec`, with no
+pending row for either full run, and the project's own checks pass. The 1.0.1 figures below are from
 the release run of commit 0fc61f7 (tag v1.0.1), a `make signoff` from a clean checkout with an
 empty build folder, which took 52 minutes (runs/2026-12-22-release-1.0.1.rst). Later commits
 leave the frozen design's sources, constraints and flow as they are and add release 1.1's ECO;
-the clean runs of 14ac7e2, 26b1194, ea3f20c and 8f51544 signed level `mfec` off again
+the clean runs of 14ac7e2, 26b1194, ea3f20c, 8f51544 and a1fd607 signed level `mfec` off again
 (`SIGNOFF PASS mfec`, 30 passed).
 
 Release 1.1, which adds register 0x0D (NAK_DUPLICATE) by a functional ECO on the 1.0.1 layout,
-is **not signed off** and has no tag. The clean `make signoff` of commit 8f51544 (fresh clone,
-empty build folder, 66 min 39 s, exit status 0) gave `SIGNOFF PASS mfec` and `SIGNOFF OPEN
-mfec_eco1`: 30 checks passed, and `goals` is open only on the pending `nets_rerouted` row (895
-nets rerouted against a target of 666). Every own check of both levels passed in it, the ECO's
-abstract comparison, [frozen] table and planted faults included
-(runs/2026-12-23-eco1-cut-cones.rst). The ECO copies the new and changed registers' cones only
-down to frozen nets that a SAT proof shows equal (167 gates in place of 882), routes the touched
-nets on Metal2 to Metal4 with every wire on Via4 and above held, and delivers the 1.0.1
-abstract, which covers the 1.1 layout. The 1.1 figures are from the release run of 8f51544; the
-later commits change only records and docs:
+is **signed off**. The clean `make signoff` of commit a1fd607 (fresh clone, empty build folder,
+71 min 33 s, exit status 0) gave `SIGNOFF PASS mfec_eco1` (31 passed) and `SIGNOFF PASS mfec`
+(30 passed), and every own check of both levels passed in it, the ECO's abstract comparison,
+[frozen] table and planted faults included (runs/2026-12-23-eco1-restore.rst). The ECO copies
+the new and changed registers' cones only down to frozen nets that a SAT proof shows equal (167
+gates in place of 882), routes the touched nets on Metal2 to Metal4 with every wire on Via4 and
+above held, gives each untouched net that the router moved its frozen wiring back wherever that
+keeps the technology's spacing from everything new (369 of 511), and delivers the 1.0.1 abstract,
+which covers the 1.1 layout. The 1.1 figures are from the release run of a1fd607; the later
+commits change only records and docs:
 
-| Target | Specification | 1.1 (release run of 8f51544) | Check |
+| Target | Specification | 1.1 (release run of a1fd607) | Check |
 |---|---|---|---|
-| Setup slack, func, slow / typical / fast | >= 0 | +0.226 / +2.427 / +2.834 ns | sign-off `slack` |
+| Setup slack, func, slow / typical / fast | >= 0 | +0.224 / +2.426 / +2.834 ns | sign-off `slack` |
 | Hold slack, func, slow / typical / fast | >= 0 | +0.120 / +0.077 / +0.045 ns | sign-off `slack` |
-| Setup / recovery (`rst_n`) / hold slack, shift, slow | >= 0 | +4.095 / +0.770 / +0.293 ns | sign-off `slack` |
-| `reg_rdata` output setup, slow | >= 0 | +2.335 ns (1.0.1: +2.353) | sign-off `slack` |
-| Port register skew, `clk`, slow | at most 0.5 ns | 0.106 ns | sign-off `clocks` |
+| Setup / recovery (`rst_n`) / hold slack, shift, slow | >= 0 | +4.095 / +0.739 / +0.293 ns | sign-off `slack` |
+| `reg_rdata` output setup, slow | >= 0 | +2.333 ns (1.0.1: +2.353) | sign-off `slack` |
+| Port register skew, `clk`, slow | at most 0.5 ns | 0.105 ns | sign-off `clocks` |
 | Static IR drop, VDD | at most 3% | 0.16% (1.89 mV) | sign-off `ir` |
-| Power, workload, typical | | 74.65 mW (1.0.1: 74.54) | sign-off `power` |
-| Cell area | | 664,208 um2 (1.0.1: 661,781) | sign-off `placement` |
+| Power, workload, typical | | 74.66 mW (1.0.1: 74.54) | sign-off `power` |
+| Cell area | | 664,203 um2 (1.0.1: 661,781) | sign-off `placement` |
 | DRC, LVS | clean | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | Supply connections | every supply pin on its net | all connected | sign-off `grid` |
 | Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but listed exceptions | 41 cells removed, 0 moved, 16 sinks added, all listed | sign-off `frozen` |
-| Cells added / removed / moved, nets rerouted | at most 363 / 52 / 0 / 666 | 214 / 41 / 0 / **895** | sign-off `goals` |
+| Cells added / removed / moved, nets rerouted | at most 363 / 52 / 0 / 666 | 214 / 41 / 0 / 526 | sign-off `goals` |
 | Scan shift, all eight chains, final netlist | every bit | SCAN PASS (763 779 763 764 763 762 764 421) | `make scan-sim` on the ECO |
 | Scan outputs after reset, final netlist | known | known on all eight | `make eco1-xprop` |
-| Pin table, abstract | equal to 1.0.1 | pins equal; delivered abstract is 1.0.1's, which covers the layout (23 Metal5 shapes fewer, none more) | `make eco1-compare` |
+| Pin table, abstract | equal to 1.0.1 | pins equal; delivered abstract is 1.0.1's, which covers the layout (20 Metal5 shapes fewer, none more) | `make eco1-compare` |
 
-<img src="runs/2026-12-23-release-1.1-cut-cones-layout.png" width="600" alt="Release 1.1 layout from the release run of 8f51544">
+<img src="runs/2026-12-23-release-1.1-layout-restored.png" width="600" alt="Release 1.1 layout from the release run of a1fd607">
 
 Release 1.0.1 changes only the hand-off views and their checks. Its routed database and GDS are
 not byte-identical to those of release 1.0, although every flow input is: the detailed placer
@@ -134,41 +135,44 @@ Closed:
   nets are routed on Metal2 to Metal4 in a session that holds every wire on Via4 and above and
   every net away from the new cells and the pins that the patch connected, in rounds that free
   the held nets that the router's violations name, and the changed wiring is spliced into the
-  patched DEF (runs/2026-12-23-eco1-held-route.rst). `make signoff` runs it from a clean checkout,
-  and did so for 8f51544 with every ECO check passing.
+  patched DEF (runs/2026-12-23-eco1-held-route.rst). The splice gives each moved untouched net its
+  frozen wiring back where that keeps the technology LEF's spacing from every new shape
+  (runs/2026-12-23-eco1-restore.rst). `make signoff` runs it from a clean checkout, and did so for
+  a1fd607 with both levels signed off and every ECO check passing.
 - The 1.1 abstract: the delivered abstract is the 1.0.1 file, and the abstract written from the
-  1.1 layout has only fewer shapes on Metal5 than it (23 in the release run of 8f51544), so the
+  1.1 layout has only fewer shapes on Metal5 than it (20 in the release run of a1fd607), so the
   1.0.1 abstract covers the layout; the pin tables are equal (`make eco1-compare`, PASS).
 - CI (`.ci/run` on a clean clone of 8f51544, empty `HOME`) passed in 446 s.
 
 Open, and known weaknesses:
-- Release 1.1 is not signed off. `signoff/pending` lists the missed ECO goal: 895 nets rerouted
-  (release run of 8f51544) against a target of 666, set from the synthesized difference before
-  the first run of the cut-cone ECO. The route frees the untouched nets near the new cells and the
-  pins that the patch connected and routes them again, and about 500 of them move; the touched
-  nets alone are 343. The target stays as set. (The ECO before, with whole cones, rerouted 2,585
-  nets against its own target of 1,800.)
-- The ECO's slow setup slack is +0.226 ns (1.0.1: +0.449), on the new counter's path from
-  `msg_field[2]`; the frozen path from `msg_field[2]` to `u_ctrl.queue_slot[2][1]` fell to
-  +0.251 ns, since the patch loads proven nets of the queue compare.
+- The ECO's slow setup slack is +0.224 ns (1.0.1: +0.449), on the new counter's path from
+  `msg_field[2]`; in the release run of 8f51544 the frozen path from `msg_field[2]` to
+  `u_ctrl.queue_slot[2][1]` had fallen to +0.251 ns, since the patch loads proven nets of the
+  queue compare (not read again for a1fd607).
+- The ECO's route still moves untouched nets near the patch: 142 of the 511 that it moved keep
+  their new wiring (93 within the spacing of a touched net's new wiring, 49 of other moved nets).
+  The splice's spacing test takes each layer's largest table figure and the adjacent-cut distance
+  from the technology LEF; it does not know the kit's DRC deck, and sign-off's `drc` is what shows
+  the result clean (0 markers in the release run of a1fd607).
 - The cut points rest on SAT proofs by python-sat, a package that `make signoff` needs and CI
   does not install; sign-off's `equiv` against the resynthesized netlist passed on the result.
 - The ECO's route needs rounds: the router's pin access does not keep clear of the held nets'
   fixed shapes, so a touched net's via can land under a held wire; the next round frees that net.
-  The release run of 8f51544 needed three rounds; the rule allows five and then fails. The held
+  The release run of a1fd607 needed three rounds; the rule allows five and then fails. The held
   wires are decoded into fixed shapes and checked against the router's own length and via count
   only; the held nets' wiring in the result is the patched DEF's own text.
 - The ECO's antenna repair reroutes the repaired nets below Metal5 with every other net fixed
   and no guides for them; in the resumed run of 26b1194 one Metal2 spacing violation took four
   iterations to clear.
-- The ECO's `--early` run fails `exceptions` on the unstitched synthesized netlist; its `tool:`
-  row stands, tried again with signoff 1.6d on 2026-12-23 (twice), with the same result.
+- The ECO's `--early` run (in CI) fails `exceptions` on the unstitched synthesized netlist; its
+  `tool:` row stands in `signoff/pending`, tried again with signoff 1.6d on 2026-12-23 (three
+  times), with the same result. The full runs of both levels have no pending row.
 - The ECO's repair round after routing cannot change a cell on the patched database: its first
   cell swap crashed the tool (signal 11 in `GlobalRouter::addDirtyNet`). The patch therefore
   repairs setup to 0.75 ns on placement parasitics, and the round's setup margin is 0, so that it
   has nothing to do (with the held-Metal5 route the flow's slack after routing was +0.21 to
   +0.23 ns, below the round's former margin of 0.35 ns, and the round crashed; with the cut cones
-  it was +0.403 ns in the release run of 8f51544). A second round in
+  it was +0.402 ns in the release run of a1fd607). A second round in
   the first pass made slack worse, and `repair_antennas` runs in sessions of its own for the same
   crash.
 - The [frozen] table names the cells that a build removed. A rebuild that lands on the other
@@ -253,13 +257,13 @@ registers and behaviour), `integration.rst`, `design_review.rst` and `protocol_m
 
 ## Release notes
 
-1.1 (not signed off, no tag)
+1.1 (tag v1.1, commit a1fd607)
 - Register 0x0D, NAK_DUPLICATE, counts the NAKs dropped because their frame is already queued
   (doc/interface.rst). Made as a functional ECO on the 1.0.1 layout: `eco/eco1/` and level
   `mfec_eco1`. Ports, pin order, outline and abstract are those of 1.0.1: the ECO routes on
   Metal2 to Metal4 and holds every wire on Via4 and above, and the 1.0.1 abstract, delivered with
   1.1, covers the 1.1 layout. The patch adds 214 cells and removes 41 (16 flops, 167 gates of
-  the new cones, 31 repair buffers).
+  the new cones, 31 repair buffers) and reroutes 526 nets.
 - Every scan chain ends on a register with a reset, so every scan output is known after reset in
   functional mode. Chains 1, 5 and 6 are 779, 762 and 764 registers long (763 each in 1.0.1).
 
