@@ -146,6 +146,12 @@ The worst slow setup path of 1.1 is the new counter's, ``msg_field[2]`` to
 ``u_csr.nak_duplicate[10]`` (+0.224 ns). The worst shift recovery path runs from ``rst_n`` to
 ``u_csr.counters[97]`` (+0.739 ns; 1.0.1: +0.876 ns to ``u_ctrl.acked[13]``).
 
+In the same clone, after the run: ``signoff run --release`` of each level (``-j 7``, the two side
+by side) gave ``SIGNOFF PASS mfec_eco1: 31 passed`` and ``SIGNOFF PASS mfec: 30 passed``, exit
+status 0 each. ``signoff run signoff/mfec_eco1.toml --record --only slack,routing,power,placement``
+wrote the ECO level's figures of this run to ``runs/signoff.csv`` (slow setup +0.224 ns, hold
++0.045 ns, power 74.66 mW, cell area 664,203 um2, wire length 2,414,383 um).
+
 Both levels give ``SIGNOFF PASS``, and ``signoff/pending`` holds no row for either full run. It
 still holds the ``tool:`` row of the ECO level's ``--early`` run on the synthesized netlist
 (``exceptions`` on the unstitched ``scan_out`` ports), which CI runs; that row was tried again

@@ -20,7 +20,7 @@ the clean runs of 14ac7e2, 26b1194, ea3f20c, 8f51544 and a1fd607 signed level `m
 Release 1.1, which adds register 0x0D (NAK_DUPLICATE) by a functional ECO on the 1.0.1 layout,
 is **signed off**. The clean `make signoff` of commit a1fd607 (fresh clone, empty build folder,
 71 min 33 s, exit status 0) gave `SIGNOFF PASS mfec_eco1` (31 passed) and `SIGNOFF PASS mfec`
-(30 passed), and every own check of both levels passed in it, the ECO's abstract comparison,
+(30 passed), `signoff run --release` of each level on its results passed too, and every own check of both levels passed in it, the ECO's abstract comparison,
 [frozen] table and planted faults included (runs/2026-12-23-eco1-restore.rst). The ECO copies
 the new and changed registers' cones only down to frozen nets that a SAT proof shows equal (167
 gates in place of 882), routes the touched nets on Metal2 to Metal4 with every wire on Via4 and
