@@ -157,3 +157,8 @@ still holds the ``tool:`` row of the ECO level's ``--early`` run on the synthesi
 (``exceptions`` on the unstitched ``scan_out`` ports), which CI runs; that row was tried again
 with signoff 1.6d during this session and gave the same result. Release 1.1 is tagged v1.1 on
 a1fd607.
+
+CI (``.ci/run`` with an empty ``HOME`` on a clean clone of cdabc17, which differs from a1fd607 in
+records and docs only) passed in 489 s. The tags v1.0 (afde580) and v1.0.1 (0fc61f7), which the
+records of those releases name, were not in this repository and were made again on those commits
+with v1.1.

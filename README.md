@@ -142,7 +142,7 @@ Closed:
 - The 1.1 abstract: the delivered abstract is the 1.0.1 file, and the abstract written from the
   1.1 layout has only fewer shapes on Metal5 than it (20 in the release run of a1fd607), so the
   1.0.1 abstract covers the layout; the pin tables are equal (`make eco1-compare`, PASS).
-- CI (`.ci/run` on a clean clone of 8f51544, empty `HOME`) passed in 446 s.
+- CI (`.ci/run` on a clean clone of cdabc17, empty `HOME`) passed in 489 s.
 
 Open, and known weaknesses:
 - The ECO's slow setup slack is +0.224 ns (1.0.1: +0.449), on the new counter's path from
