@@ -155,7 +155,7 @@ wrote the ECO level's figures of this run to ``runs/signoff.csv`` (slow setup +0
 Both levels give ``SIGNOFF PASS``, and ``signoff/pending`` holds no row for either full run. It
 still holds the ``tool:`` row of the ECO level's ``--early`` run on the synthesized netlist
 (``exceptions`` on the unstitched ``scan_out`` ports), which CI runs; that row was tried again
-with signoff 1.6d during this session and gave the same result. Release 1.1 is tagged v1.1 on
+with signoff 1.6d on 2026-12-23 and gave the same result. Release 1.1 is tagged v1.1 on
 a1fd607.
 
 CI (``.ci/run`` with an empty ``HOME`` on a clean clone of cdabc17, which differs from a1fd607 in

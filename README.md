@@ -9,8 +9,9 @@ cycle. It is one flat block in IHP SG13G2 at 133.33 MHz.
 <img src="doc/layout.png" width="600" alt="Routed layout, SRAM stacks at the west and east edges">
 
 The design is **signed off** at release 1.1 (tag v1.1, commit a1fd607) and at release 1.0.1 (tag
-v1.0.1): the sign-off command gives `SIGNOFF PASS` for levels `mfec_eco1` and `mfec`, with no
-pending row for either full run, and the project's own checks pass. The 1.0.1 figures below are from
+v1.0.1): the sign-off command gives `SIGNOFF PASS` for levels `mfec_eco1` and `mfec`, and the
+project's own checks pass. `signoff/pending` holds no row for either full run; its one row is a
+`tool:` row of the ECO level's `--early` run in CI (section Status). The 1.0.1 figures below are from
 the release run of commit 0fc61f7 (tag v1.0.1), a `make signoff` from a clean checkout with an
 empty build folder, which took 52 minutes (runs/2026-12-22-release-1.0.1.rst). Later commits
 leave the frozen design's sources, constraints and flow as they are and add release 1.1's ECO;
@@ -20,8 +21,9 @@ the clean runs of 14ac7e2, 26b1194, ea3f20c, 8f51544 and a1fd607 signed level `m
 Release 1.1, which adds register 0x0D (NAK_DUPLICATE) by a functional ECO on the 1.0.1 layout,
 is **signed off**. The clean `make signoff` of commit a1fd607 (fresh clone, empty build folder,
 71 min 33 s, exit status 0) gave `SIGNOFF PASS mfec_eco1` (31 passed) and `SIGNOFF PASS mfec`
-(30 passed), `signoff run --release` of each level on its results passed too, and every own check of both levels passed in it, the ECO's abstract comparison,
-[frozen] table and planted faults included (runs/2026-12-23-eco1-restore.rst). The ECO copies
+(30 passed), `signoff run --release` of each level on its results passed too, and every own
+check of both levels passed in it, the ECO's abstract comparison, [frozen] table and planted
+faults included (runs/2026-12-23-eco1-restore.rst). The ECO copies
 the new and changed registers' cones only down to frozen nets that a SAT proof shows equal (167
 gates in place of 882), routes the touched nets on Metal2 to Metal4 with every wire on Via4 and
 above held, gives each untouched net that the router moved its frozen wiring back wherever that
