@@ -67,7 +67,8 @@
       "+test=reset_clk",
       "+test=reset_bc",
       "+test=reset_both",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=nak_duplicate"
     ]
   },
   "spec": "doc/plan.rst",

@@ -279,7 +279,8 @@ class ReplayScheduler:
     def __init__(self, quiet_frames=QUIET_FRAMES):
         self.quiet_frames = quiet_frames
         self.counters = dict.fromkeys(
-            ["frames_live", "frames_replay", "frames_resend", "acks", "naks", "msg_dropped"], 0)
+            ["frames_live", "frames_replay", "frames_resend", "acks", "naks", "msg_dropped",
+             "nak_duplicate"], 0)
         self.restart()
 
     def restart(self):
@@ -309,9 +310,16 @@ class ReplayScheduler:
         self.count_event("acks")
         return True
 
+    # A NAK taken at a decision edge is checked against the queue from before that edge, so it
+    # is modelled as a NAK just ahead of the decision. An entry in the queue whose frame is still
+    # in the window is never an acknowledged one.
     def nak(self, sequence):
-        if not self.unacknowledged(sequence) or sequence in self.queue:
+        if not self.unacknowledged(sequence):
             self.count_event("msg_dropped")
+            return False
+        if sequence in self.queue:
+            self.count_event("msg_dropped")
+            self.count_event("nak_duplicate")
             return False
         if len(self.queue) >= QUEUE_DEPTH:
             raise RuntimeError("replay queue overflow")

@@ -12,6 +12,7 @@ module csr (
   input  logic        ev_ack,
   input  logic        ev_nak,
   input  logic        ev_msg_drop,
+  input  logic        ev_nak_duplicate,
   input  logic        ev_fill_word,
   input  logic        ev_esc_word,
   input  logic [4:0]  st_unacked,
@@ -28,6 +29,7 @@ module csr (
   localparam logic [5:0] ADDR_SCRATCH = 6'h02;
   localparam logic [5:0] ADDR_STATUS = 6'h03;
   localparam logic [5:0] ADDR_COUNTERS = 6'h04;
+  localparam logic [5:0] ADDR_NAK_DUPLICATE = 6'h0D;
   localparam int COUNTERS = 9;
   localparam logic [31:0] ID_VALUE = 32'h4D46_4543;  // "MFEC"
 
@@ -81,6 +83,24 @@ module csr (
     end
   end
 
+  // DUPLICATE NAK COUNTER
+  // A register of its own after the counter array, so that the array and its register names stay
+  // as they were before this counter was added
+  logic        write_nak_duplicate;
+  logic [15:0] nak_duplicate;
+
+  assign write_nak_duplicate = wr_valid && wr_addr == {2'b00, ADDR_NAK_DUPLICATE};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nak_duplicate <= 16'h0000;
+    end else if (write_nak_duplicate) begin
+      nak_duplicate <= wr_data[15:0];
+    end else if (ev_nak_duplicate && nak_duplicate != 16'hFFFF) begin
+      nak_duplicate <= nak_duplicate + 16'd1;
+    end
+  end
+
   // READ PORT
   logic [5:0]  read_addr;
   logic [5:0]  read_offset;
@@ -97,6 +117,7 @@ module csr (
       ADDR_FILL: read_value = {24'h00_0000, cfg_fill};
       ADDR_SCRATCH: read_value = scratch;
       ADDR_STATUS: read_value = {st_next_seq, 7'd0, st_quiet, 3'd0, st_queue, 3'd0, st_unacked};
+      ADDR_NAK_DUPLICATE: read_value = {16'h0000, nak_duplicate};
       default: begin
         if (read_offset < 6'(COUNTERS)) begin
           read_value = {16'h0000, counter_value};

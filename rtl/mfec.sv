@@ -111,6 +111,7 @@ module mfec (
   logic       ev_ack;
   logic       ev_nak;
   logic       ev_msg_drop;
+  logic       ev_nak_duplicate;
   logic [4:0] st_unacked;
   logic [4:0] st_queue;
   logic       st_quiet;
@@ -134,6 +135,7 @@ module mfec (
     .ev_ack          (ev_ack),
     .ev_nak          (ev_nak),
     .ev_msg_drop     (ev_msg_drop),
+    .ev_nak_duplicate(ev_nak_duplicate),
     .st_unacked      (st_unacked),
     .st_queue        (st_queue),
     .st_quiet        (st_quiet),
@@ -158,6 +160,7 @@ module mfec (
     .ev_ack          (ev_ack),
     .ev_nak          (ev_nak),
     .ev_msg_drop     (ev_msg_drop),
+    .ev_nak_duplicate(ev_nak_duplicate),
     .ev_fill_word    (fill_event),
     .ev_esc_word     (escape_event),
     .st_unacked      (st_unacked),

@@ -17,6 +17,7 @@ module replay_ctrl (
   output logic       ev_ack,
   output logic       ev_nak,
   output logic       ev_msg_drop,
+  output logic       ev_nak_duplicate, // NAK dropped as already queued
   output logic [4:0] st_unacked,
   output logic [4:0] st_queue,
   output logic       st_quiet,
@@ -143,6 +144,7 @@ module replay_ctrl (
   assign ev_ack = ack_accepted;
   assign ev_nak = nak_accepted;
   assign ev_msg_drop = (is_ack || is_nak) && !(ack_accepted || nak_accepted);
+  assign ev_nak_duplicate = is_nak && in_window && queued;
 
   // QUEUE UPDATE
   logic [15:0] removed;

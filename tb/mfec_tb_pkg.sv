@@ -24,6 +24,7 @@ package mfec_tb_pkg;
   localparam logic [5:0] REG_PKT_ERRORS = 6'h0A;
   localparam logic [5:0] REG_FILL_WORDS = 6'h0B;
   localparam logic [5:0] REG_ESC_WORDS = 6'h0C;
+  localparam logic [5:0] REG_NAK_DUPLICATE = 6'h0D;
   localparam logic [31:0] ID_VALUE = 32'h4D46_4543;
 
   // Back-channel packet types

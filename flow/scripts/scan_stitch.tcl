@@ -124,6 +124,59 @@ foreach unit $clk_units {
 lappend chains [strip_order $strip]
 lappend chains [strip_order [dict get $units bc_clk]]
 
+# CHAIN ENDS
+# A flop without a reset has its RESET_B on a tie cell. When a chain would end on one, its scan
+# output is unknown after reset in functional mode, where the RTL holds it at 0. The register
+# with a reset nearest to the old end, outside the synchronizers, leaves its place and ends the
+# chain instead. It comes from the same chain where it has one, else from another chain of the
+# same clock, whose own end stays.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} { error "[$inst getName] has no net at RESET_B" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]}]
+    }
+  }
+  return 1
+}
+
+set in_synchronizer [dict create]
+dict for {first second} $second_of {
+  dict set in_synchronizer $first 1
+  dict set in_synchronizer $second 1
+}
+set clk_chain_count [expr {[llength $chains] - 1}]
+for {set target 0} {$target < [llength $chains]} {incr target} {
+  set last [lindex $chains $target end]
+  if {[has_reset $last]} continue
+  lassign [place_of $last] last_x last_y
+  set best {}
+  set best_distance inf
+  for {set source 0} {$source < [llength $chains]} {incr source} {
+    if {($source < $clk_chain_count) != ($target < $clk_chain_count)} continue
+    set index -1
+    foreach inst [lrange [lindex $chains $source] 0 end-1] {
+      incr index
+      if {[dict exists $in_synchronizer $inst] || ![has_reset $inst]} continue
+      lassign [place_of $inst] x y
+      set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+      if {$source != $target} { set distance [expr {$distance + 1e12}] }
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $source $index]
+      }
+    }
+  }
+  if {$best eq ""} { error "chain $target ends on [$last getName], which has no reset, and no register of its clock can end it" }
+  lassign $best source index
+  set end [lindex $chains $source $index]
+  puts "chain $target ended on [$last getName], which has no reset; [$end getName] of chain $source ends it,\
+    [format %.1f [expr {fmod($best_distance, 1e12) / $dbu}]] um away"
+  lset chains $source [lreplace [lindex $chains $source] $index $index]
+  lset chains $target [concat [lindex $chains $target] [list $end]]
+}
+
 # STITCHING
 # Each flop's scan input takes the previous flop's output net, the first one the chain's
 # scan_in. The tie cell that held scan_out low in the netlist goes, and the port joins the
@@ -165,6 +218,11 @@ puts "chain lengths $lengths"
 set summary [open $reports_dir/3_2_scan_stitch.txt w]
 puts $summary "chains 0 to 7: $lengths flops"
 puts $summary "[dict size $second_of] synchronizer first stages, each followed by its second stage"
+foreach chain $chains index {0 1 2 3 4 5 6 7} {
+  set end [lindex $chain end]
+  if {![has_reset $end]} { error "chain $index still ends on [$end getName], which has no reset" }
+  puts $summary "chain $index ends on [string map {\\ {}} [$end getName]], which has a reset"
+}
 close $summary
 
 write_db $results_dir/3_2_scan_stitch.odb

@@ -7,7 +7,7 @@ module csr_tb;
   logic        wr_valid = 1'b0;
   logic [7:0]  wr_addr = 8'h00;
   logic [31:0] wr_data = 32'h0;
-  logic [8:0]  events = 9'h000;
+  logic [9:0]  events = 10'h000;
   logic [4:0]  st_unacked = 5'd0;
   logic [4:0]  st_queue = 5'd0;
   logic        st_quiet = 1'b0;
@@ -34,6 +34,7 @@ module csr_tb;
     .ev_msg_drop(events[5]),
     .ev_fill_word(events[7]),
     .ev_esc_word(events[8]),
+    .ev_nak_duplicate(events[9]),
     .st_unacked(st_unacked),
     .st_queue(st_queue),
     .st_quiet(st_quiet),
@@ -100,7 +101,7 @@ module csr_tb;
 
     // RESET VALUES
     check_read(6'h01, 32'h0);
-    for (int address = 4; address <= 12; address++) begin
+    for (int address = 4; address <= 13; address++) begin
       check_read(6'(address), 32'h0);
     end
 
@@ -117,7 +118,9 @@ module csr_tb;
     // IGNORED WRITES
     write(8'h00, 32'hFFFF_FFFF);
     write(8'h03, 32'hFFFF_FFFF);
+    write(8'h0E, 32'hFFFF_FFFF);
     write(8'h20, 32'hFFFF_FFFF);
+    write(8'h4D, 32'h0000_1234);
     write(8'h41, 32'h0000_00AA);
     write(8'h42, 32'hAAAA_AAAA);
     write(8'h44, 32'h0000_7777);
@@ -128,6 +131,8 @@ module csr_tb;
     check_read(6'h04, 32'h0);
     check_read(6'h20, 32'h0);
     check_read(6'h0D, 32'h0);
+    check_read(6'h0E, 32'h0);
+    check_read(6'h0F, 32'h0);
     check_read(6'h3F, 32'h0);
 
     // STATUS
@@ -143,12 +148,13 @@ module csr_tb;
     check_read(6'h03, 32'h0100_1001);
 
     // EACH EVENT COUNTS IN ITS OWN REGISTER
-    for (int index = 0; index < 9; index++) begin
+    for (int index = 0; index < 10; index++) begin
       pulse(index, index + 1);
     end
-    for (int index = 0; index < 9; index++) begin
+    for (int index = 0; index < 10; index++) begin
       check_read(6'(index + 4), 32'(index + 1));
     end
+    check_read(6'h0E, 32'h0);
 
     // SATURATION AND WRITES
     write(8'h07, 32'hFFFF_FFFD);
@@ -168,6 +174,36 @@ module csr_tb;
     wr_valid = 1'b0;
     @(negedge clk);
     events[5] = 1'b0;
+    check_read(6'h09, 32'h0000_1001);
+
+    // NAK_DUPLICATE WRITES AND SATURATION
+    @(negedge clk);
+    events[9] = 1'b1;
+    wr_valid = 1'b1;
+    wr_addr = 8'h0D;
+    wr_data = 32'hFFFF_2000;
+    @(negedge clk);
+    wr_valid = 1'b0;
+    events[9] = 1'b0;
+    check_read(6'h0D, 32'h0000_2000);
+    @(negedge clk);
+    events[9] = 1'b1;
+    events[8] = 1'b1;
+    wr_valid = 1'b1;
+    wr_addr = 8'h0C;
+    wr_data = 32'h0000_0300;
+    @(negedge clk);
+    wr_valid = 1'b1;
+    wr_addr = 8'h0E;
+    @(negedge clk);
+    wr_valid = 1'b0;
+    events[9] = 1'b0;
+    events[8] = 1'b0;
+    check_read(6'h0D, 32'h0000_2002);
+    check_read(6'h0C, 32'h0000_0301);
+    write(8'h0D, 32'h0000_FFFE);
+    pulse(9, 3);
+    check_read(6'h0D, 32'h0000_FFFF);
     check_read(6'h09, 32'h0000_1001);
 
     // READ LATENCY: ADDRESS AT ONE EDGE, DATA AT THE NEXT
@@ -206,7 +242,7 @@ module csr_tb;
 
     // RESET IN TRAFFIC
     @(negedge clk);
-    events = 9'h1FF;
+    events = 10'h3FF;
     #1;
     rst_n = 1'b0;
     #1;
@@ -216,9 +252,10 @@ module csr_tb;
     end
     @(negedge clk);
     rst_n = 1'b1;
-    events = 9'h000;
+    events = 10'h000;
     check_read(6'h02, 32'h0);
     check_read(6'h0C, 32'h0);
+    check_read(6'h0D, 32'h0);
 
     if (failures == 0) begin
       $display("csr_tb PASS");

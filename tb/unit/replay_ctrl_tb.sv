@@ -22,6 +22,7 @@ module replay_ctrl_tb;
   logic       ev_ack;
   logic       ev_nak;
   logic       ev_msg_drop;
+  logic       ev_nak_duplicate;
   logic [4:0] st_unacked;
   logic [4:0] st_queue;
   logic       st_quiet;
@@ -44,16 +45,21 @@ module replay_ctrl_tb;
     end
   endtask
 
-  // Message in the current cycle, outcome checked before the edge that takes it
-  task automatic message(input logic [1:0] kind, input logic [7:0] seq, input bit accepted);
+  // Message in the current cycle, outcome checked before the edge that takes it. A
+  // duplicate is a NAK dropped because its frame is queued.
+  task automatic message(input logic [1:0] kind, input logic [7:0] seq, input bit accepted, input bit duplicate = 1'b0);
     msg_valid = 1'b1;
     msg_type = kind;
     msg_field = seq;
     #1;
     expect_that((kind == ACK ? ev_ack : ev_nak) == accepted && ev_msg_drop == !accepted,
                 $sformatf("%s(%0d) accepted %b, expected %b", kind == ACK ? "ACK" : "NAK", seq, !ev_msg_drop, accepted));
+    expect_that(ev_nak_duplicate == duplicate,
+                $sformatf("%s(%0d) duplicate %b, expected %b", kind == ACK ? "ACK" : "NAK", seq, ev_nak_duplicate, duplicate));
     @(negedge clk);
     msg_valid = 1'b0;
+    #1;
+    expect_that(!ev_nak_duplicate, "duplicate event without a message");
   endtask
 
   task automatic to_word(input int word);
@@ -101,13 +107,14 @@ module replay_ctrl_tb;
     to_word(20);
     message(NAK, 8'd3, 1'b0);
     message(NAK, 8'd0, 1'b1);
-    message(NAK, 8'd0, 1'b0);
+    message(NAK, 8'd0, 1'b0, 1'b1);
     decision(1, 0);
 
     // NAK BEHIND AN ACKNOWLEDGED ENTRY IS SERVED BY THE NEXT DECISION
     to_word(10);
     message(NAK, 8'd0, 1'b1);
     message(ACK, 8'd0, 1'b1);
+    message(NAK, 8'd0, 1'b0);
     expect_that(st_queue == 5'd1 && st_unacked == 5'd2, "acknowledged entry still counted");
     to_word(63);
     message(NAK, 8'd1, 1'b1);
@@ -127,7 +134,7 @@ module replay_ctrl_tb;
     to_word(30);
     message(NAK, 8'd3, 1'b1);
     to_word(63);
-    message(NAK, 8'd3, 1'b0);
+    message(NAK, 8'd3, 1'b0, 1'b1);
     expect_that(!frame_live && frame_slot == 4'd3, "replay of 3 not decided");
     to_word(40);
     message(NAK, 8'd3, 1'b1);
