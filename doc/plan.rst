@@ -283,6 +283,176 @@ domain. In shift mode ``scan_mode`` bypasses the reset synchronizers and every c
 the clock while ``scan_en`` is high. No chain ends on the first stage of a synchronizer. The RTL
 ties ``scan_out`` to 0, and the flow stitches the chains.
 
+Clocking and power
+==================
+
+From release 1.2 the block must draw at most 67.0 mW in the sustained workload (bench run
+``workload``, from ``traffic_start_ns`` to ``traffic_end_ns``, mode ``func``, typical corner
+1.20 V and 25 C, SRAM power from the kit's Liberty). Release 1.1 drew 74.66 mW there.
+
+Where the power goes
+--------------------
+
+We built the 1.1 sources, with the ECO's function folded in, with the 1.1 flow and measured the
+workload (run record *Power baseline of release 1.2*, commit 6dae94e). The routed repair stage
+crashed in that run, so the figures are those of the detailed route, before about 100 hold and
+slew cells were added. They are 74.75 mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - mW
+     - Notes
+   * - Registers
+     - 32.71
+     - 5,779 scan flops. A flop clocked in every cycle draws 5.6 to 5.9 uW while it holds its
+       value and about 9 to 10 uW while its data toggle.
+   * - Clock tree
+     - 14.56
+     - 1,436 buffers. The 861 leaf buffers (781 sg13g2_buf_8, 80 sg13g2_buf_16) draw 9.37 mW,
+       each leaf driving at most 8 flops.
+   * - SRAMs
+     - 14.13
+     - Two macros write in every cycle at 48.4 pJ each, 12.9 mW. The six idle macros see
+       ``A_WEN`` or ``A_REN`` high at each edge, 0.515 or 0.306 pJ, about 0.4 mW (Liberty estimate).
+   * - Logic
+     - 13.35
+     - Of it, 6.93 mW in data buffers, 4.81 mW of them added by the timing-driven placement.
+
+926 flops are clocked in every cycle of the workload and never change. They draw 5.41 mW, and
+the clock tree below them about 2.3 mW more (estimate, 2.5 uW a sink):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - Unit
+     - Idle flops
+     - mW
+     - Registers
+   * - ``replay_ring``
+     - 489
+     - 2.89
+     - ``captured`` (384), ``read_word`` (96), and the bank row of the idle banks
+   * - ``csr``
+     - 224
+     - 1.28
+     - counters, scratch, fill byte, read data
+   * - ``replay_ctrl``
+     - 145
+     - 0.82
+     - queue, slot table, window
+   * - ``bc_msg_fifo``
+     - 44
+     - 0.26
+     - head register (``msg_data``, ``msg_field``)
+   * - others
+     - 24
+     - 0.16
+     -
+
+The 384 ``bank_data`` flops of the ring are loaded in one cycle in four but clocked in every
+cycle, 2.15 mW.
+
+Clock gates
+-----------
+
+Each gate is a ``clock_gate`` wrapper, with ``scan_en`` on its test input so that shift passes
+every clock. Every enable below comes from registers through a few gates. None of them gets a
+timing exception, and the flow times each one against the rising edge at its gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 10 28 18
+
+   * - Unit
+     - Registers
+     - Gates
+     - Enable
+     - Expected saving
+   * - ``replay_ring``
+     - ``captured[b]`` (96 each)
+     - 4
+     - ``read_access[b]``, the cycle in which a read of bank b is at the macro pins
+     - 2.2 mW and its tree
+   * - ``replay_ring``
+     - ``read_word``
+     - 1
+     - any ``read_select``, or ``holding``, which is high in the cycle after it and in the
+       first cycle after reset, so that the register loads the mux's zero then
+     - 0.6 mW and its tree
+   * - ``replay_ring``
+     - ``row[b]`` and ``bank_data[b]`` (104 each)
+     - 4
+     - ``bank_next[b]``, the existing load enable
+     - 0.6 mW and three quarters of its tree
+   * - ``csr``
+     - each of the ten counters
+     - 10
+     - the counter's write or event
+     - 0.9 mW and its tree
+   * - ``csr``
+     - ``cfg_fill`` and ``scratch``
+     - 1
+     - a write to either
+     - 0.2 mW and its tree
+   * - ``replay_ctrl``
+     - window, slot table, queue, ``frame_slot``, ``frame_sequence``, ``frame_active``,
+       ``frame_live`` (243 flops)
+     - 1
+     - the decision (word 63 outside the quiet time) or a valid message at the FIFO head
+     - 0.8 mW and its tree
+
+Every gated register keeps its own load condition under the gate, so each enable only has to
+include the cycles in which its registers load. The read data register of ``csr`` and the
+FIFO head register of ``bc_msg_fifo`` keep the free clock. The first is a port register, whose
+clock must stay at the port-register skew, and the second sits at the clock crossing.
+
+The SRAM clock is never gated, since the ring writes in every cycle. Its capture flops now sit
+behind their bank's gate, so the SRAM joins the gate's input net through a buffer of its own
+instead of their leaf. The capture flops then see the clock later than the macro, by about the
+gate's delay, which adds to the read path's 1.3 ns.
+
+SRAM strobes
+------------
+
+``A_WEN`` and ``A_REN`` are ANDed with the macro's ``A_MEN``, so an idle macro sees neither.
+The macro's Liberty charges 0.515 pJ at each edge with ``A_WEN`` high and ``A_MEN`` low, and
+0.306 pJ with ``A_REN`` high, so we expect about 0.4 mW less.
+
+Clock tree
+----------
+
+The tree took sg13g2_buf_8 for its leaves, each of which drives at most eight flops and 60 um
+of wire, about 35 fF, and for the trunk segments every 100 um. An sg13g2_buf_4 switches half the
+internal energy (0.020 against 0.041 pJ a transition) and loads its driver with 3.7 instead of
+8.6 fF. The tree is therefore built of sg13g2_buf_4 below the sg13g2_buf_16 roots, and we expect
+about 3 mW less from the tree. The tree's skew and insertion delay are judged after the tree
+is built, against the port budgets and the port-register skew.
+
+Repair
+------
+
+The placement repair keeps its 0.5 ns setup margin, because global routing reads about 0.6 ns
+worse than the tree. We add no power recovery until the layout shows where the placement's
+buffers stand against slack.
+
+Not changed
+-----------
+
+- The 5,986 tie cells on reset pins have no dynamic power and under 0.01 mW of leakage in all.
+- The live delay line of ``output_merge`` (288 flops, 2.66 mW) carries data in every live
+  cycle. Removing it would move the ring read three cycles ahead of its slot, where it meets
+  the previous slot's writes to the same bank.
+- The ingress FIFO's entries are gated already. Most of their 5.53 mW is the data toggling at
+  every entry's D pin, which a gate does not stop.
+
+Together the changes should save about 5.9 mW in registers and strobes, about 2.3 mW in the
+tree below the new gates and about 3 mW from the smaller tree buffers, against the 7.75 mW
+needed.
+
 Floorplan
 =========
 

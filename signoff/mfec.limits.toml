@@ -82,3 +82,15 @@ max = 2
 figure = "die_area_um2"                         # 2,113.92 x 1,058.40 um, 52% utilization of the frozen RTL
 min = 2236000
 max = 2238800
+
+# WORKLOAD POWER, FROM RELEASE 1.2
+[[goal]]
+figure = "power_mw"                             # 10% below release 1.1 (74.66 mW)
+max = 67.0
+
+[power]
+workload = "test=workload"                      # sustained traffic, no replay
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+mode = "func"
+corner = "typ_1p20V_25C"
