@@ -59,6 +59,7 @@ plant_odb compliance_rule3 trunk_metal2 6_final.odb
 plant_odb compliance_rule4 padding 6_final.odb
 plant_odb floorplan_macro macro 3_4_place_detail.odb
 plant_odb floorplan_pin pin_side 3_4_place_detail.odb
+plant_odb pin_moved pin_moved 6_final.odb
 
 # NETLIST FAULTS
 prepare scan_chain
@@ -66,6 +67,12 @@ cp "$clean/reports/scan_chains.txt" "$faults_dir/scan_chain/reports/"
 python3 "$here/plant_netlist.py" --netlist "$clean/results/6_final.v" --out "$faults_dir/scan_chain/results/6_final.v" \
   --chains "$clean/reports/scan_chains.txt" --chain 2 --pin SCD --value "1'b0" \
   --expect "$faults_dir/scan_chain/expect.txt" --expect-line "SCAN FAIL" --expect-line "scan-sim: FAIL"
+
+# Chain 6 ends on an enable register whose RESET_B is tied high
+prepare xprop_final
+python3 "$here/plant_netlist.py" --netlist "$clean/results/6_final.v" --out "$faults_dir/xprop_final/results/6_final.v" \
+  --chains "$clean/reports/scan_chains.txt" --chain 6 --end-without-reset \
+  --expect "$faults_dir/xprop_final/expect.txt" --expect-line "final: XPROP FAIL: scan_out[6] is " --expect-line "xprop-sim: FAIL: final"
 
 prepare xprop_synth
 python3 "$here/plant_netlist.py" --netlist "$clean/results/1_synth.v" --out "$faults_dir/xprop_synth/results/1_synth.v" \
@@ -130,7 +137,7 @@ views_case() {
 }
 views_case views_clean
 
-for fault in lef_track lef_pin gds_metal5 gds_topmetal2; do
+for fault in lef_track lef_pin lef_pin_moved gds_metal5 gds_topmetal2; do
   file=mfec.gds
   [ "${fault%%_*}" = lef ] && file=mfec.lef
   views_case "views_$fault"

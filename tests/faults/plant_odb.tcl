@@ -202,6 +202,26 @@ switch $fault {
     lappend expect "FAIL: port in_valid is on the south edge, not the north one"
   }
 
+  pin_moved {
+    # in_valid moves two tracks east along the north edge, still short of in_data[0]. The box
+    # is moved in place, so its old position is kept first.
+    set bterm [$block findBTerm in_valid]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set old_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set top [$box yMax]
+    set x [expr {$old_x + [dbu 0.96]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    place_pin -pin_name in_valid -layer [[$box getTechLayer] getName] -location [list [um $x] [um $y]] \
+      -pin_size [list [um [$box getDX]] [um [$box getDY]]]
+    set moved [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set moved_x [expr {([$moved xMin] + [$moved xMax]) / 2}]
+    if {$moved_x != $x || [$moved yMax] != $top} {
+      error "in_valid did not move to x [um $x] on the north edge: [$moved xMin] [$moved yMin] [$moved xMax] [$moved yMax]"
+    }
+    lappend expect [format "pin check: in_valid x (um) is %.3f in doc/integration.rst, %.3f in " [um $old_x] [um $moved_x]] \
+      "pin check: FAIL, 1 difference between "
+  }
+
   default {
     error "unknown fault $fault"
   }

@@ -10,9 +10,10 @@ from check_views import read_abstract, read_settings  # noqa: E402
 
 LENGTH = 2.0
 CLEARANCE = 2.0
+PIN_STEP = 480
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--fault", choices=("lef_track", "lef_pin", "gds_metal5", "gds_topmetal2"), required=True)
+parser.add_argument("--fault", choices=("lef_track", "lef_pin", "lef_pin_moved", "gds_metal5", "gds_topmetal2"), required=True)
 parser.add_argument("--input", required=True, help="the compact abstract or the hand-off layout")
 parser.add_argument("--rules", required=True)
 parser.add_argument("--datatype", type=int, default=0, help="TopMetal2 datatype of the gds_topmetal2 shape")
@@ -60,7 +61,7 @@ def insert_obstruction(text, layer, box):
 
 
 # ABSTRACT FAULTS
-if args.fault in ("lef_track", "lef_pin"):
+if args.fault in ("lef_track", "lef_pin", "lef_pin_moved"):
     size, pins, shapes, pin_shapes = read_abstract(args.input, {})
     text = Path(args.input).read_text()
     if args.fault == "lef_track":
@@ -72,7 +73,7 @@ if args.fault in ("lef_track", "lef_pin"):
                   f"keep-out {keepout / 1000:.2f} um, {um(keepout)} um inside",
                   f"lef: FAIL (1 keep-out violations, 0 shapes above {top_layer}, 0 unreachable pins)"]
         planted = f"{layer_name} obstruction {wire} (nm) across the line at y = {um(wire.center().y)} um"
-    else:
+    elif args.fault == "lef_pin":
         # An obstruction on the first signal pin, of the pin's own size
         name = next(name for name, (_, use) in pins.items() if use not in ("POWER", "GROUND"))
         pin_layer, shape = pin_shapes[name][0]
@@ -82,6 +83,22 @@ if args.fault in ("lef_track", "lef_pin"):
                   f"has an obstruction within",
                   f"lef: FAIL (0 keep-out violations, 0 shapes above {top_layer}, 1 unreachable pins)"]
         planted = f"{pin_layer} obstruction over pin {name} at {box} (nm)"
+    elif args.fault == "lef_pin_moved":
+        # The first signal pin's shape moves one track along its edge
+        name = next(name for name, (_, use) in pins.items() if use not in ("POWER", "GROUND"))
+        pin_layer, shape = pin_shapes[name][0]
+        if not isinstance(shape, db.Box):
+            sys.exit(f"plant views: pin {name} is no rectangle in {args.input}")
+        on_edge = shape.bottom == 0 or shape.top == size[1]
+        moved = shape.moved(PIN_STEP, 0) if on_edge else shape.moved(0, PIN_STEP)
+        lines = text.splitlines()
+        first = lines.index(f"  PIN {name}")
+        index = next(index for index in range(first, len(lines)) if lines[index].split()[:1] == ["RECT"])
+        indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
+        lines[index] = f"{indent}RECT {um(moved.left)} {um(moved.bottom)} {um(moved.right)} {um(moved.top)} ;"
+        Path(args.out).write_text("\n".join(lines) + "\n")
+        expect = [f"abstract check: pin {name} differs from the reference", "abstract check: FAIL, 1 difference from "]
+        planted = f"pin {name} on {pin_layer} moved from {shape} to {moved} (nm)"
 
 # LAYOUT FAULTS
 else:

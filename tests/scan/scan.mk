@@ -65,9 +65,15 @@ define xprop_netlist
 	@test -f "$(FLOW_DIR)/results/1_synth.v" || { echo "xprop-sim: FAIL: no $(FLOW_DIR)/results/1_synth.v (run make synth)"; exit 1; }
 endef
 
+# The final netlist holds the stitched chains, so its scan outputs show whether each chain ends
+# on a register with a reset
+define xprop_final
+	@test -f "$(FLOW_DIR)/results/6_final.v" || { echo "xprop-sim: FAIL: no final netlist $(FLOW_DIR)/results/6_final.v (run make)"; exit 1; }
+endef
+
 # XPROP_RUNS picks the forms, which still run in this order. A form that is picked and cannot
 # run fails the target.
-XPROP_FORMS := rtl rtl_proc synth
+XPROP_FORMS := rtl rtl_proc synth final
 XPROP_RUNS ?= $(XPROP_FORMS)
 
 xprop-sim: $(SCAN_CELL_MODELS)
@@ -80,3 +86,5 @@ xprop-sim: $(SCAN_CELL_MODELS)
 	$(if $(filter rtl_proc,$(XPROP_RUNS)),$(call xprop_run,rtl_proc,$(XPROP_DIR)/rtl_proc.v))
 	$(if $(filter synth,$(XPROP_RUNS)),$(xprop_netlist))
 	$(if $(filter synth,$(XPROP_RUNS)),$(call xprop_run,synth,$(FLOW_DIR)/results/1_synth.v))
+	$(if $(filter final,$(XPROP_RUNS)),$(xprop_final))
+	$(if $(filter final,$(XPROP_RUNS)),$(call xprop_run,final,$(FLOW_DIR)/results/6_final.v))

@@ -248,9 +248,6 @@ and stops if it is missing; `make ci` does not use it.
 | `make check-faults` | Each project check on a planted fault and on a clean copy |
 | `make mutant-proof` | The proofs that mutant 26 cannot show at a port |
 | `make model` | The Murphi models of the replay protocol |
-| `make eco1` | Release 1.1's ECO on the frozen final database, into `build/eco1/` |
-| `make eco1-checks` | The ECO's own checks: scan, reset simulations, compliance, reserved-track DRC, the views of the ECO's layout and the delivered 1.1 views with their checks, pin table, comparison with 1.0.1 and the frozen table |
-| `make eco1-check-faults` | The abstract and pin-table comparison, the [frozen] table check and the splice of the ECO's route, each on planted inputs |
 | `make scan-sim xprop-sim` | Scan shift through every chain, and the four-state reset simulation (`XPROP_RUNS` picks among `rtl`, `rtl_proc` and `synth`) |
 
 The specification is in `doc/`: `plan.rst` (design, floorplan, budgets), `interface.rst` (ports,
