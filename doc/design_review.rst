@@ -8,7 +8,9 @@ row below is a fault shown with a failing case. The specification was then fixed
 says. Rows R1 to R9 come from the first design review and rows S1 to S5 from the second. Rows M1
 to M4 come from the Murphi models of the replay protocol, which were checked before the replay
 controller was written. M4 is not a fault but is listed because the registers show it. Rows C1
-to C4 are hazards that timing closure of the routed design found.
+to C4 are hazards that timing closure of the routed design found. Rows P1 to P3 come from a
+review of the plan's clocking and power section for release 1.2, taken before its RTL and flow
+changes were built, in a review that was given only the requirements and the plan.
 
 The model runs and the first synthesis named below have been run. The bench runs (named as in
 the top-level test plan) pass on the RTL, and on the synthesized and final netlists in the full
@@ -228,6 +230,38 @@ Metal5 marker and no violation.
      - Low
      - The ECO stage extracts in a session of its own and reads only the SPEF.
      - Flow ECO stage
+   * - P1
+     - The capture enable ``read_access[b]`` was described as high in the cycle in which the read
+       stands at the macro's input pins (P6). A replay reading bank b in cycles n to n+63 would
+       then load the register at the edges that end n to n+63. It would take the stale output of
+       the bank's previous access first and every word one place late, and never capture word 63,
+       so each replayed frame would fail at the far end and be asked for again.
+     - High
+     - ``read_access[b]`` is the read flag registered at the edge at which the macro samples the
+       read, so it is high in P7, when the data stand at ``A_DOUT``.
+     - Unit bench ``replay_ring_tb`` (capture clock only in the cycle after a read), bench runs
+       with replays (nak_latency, window, mixed), bounded equivalence of ``replay_ring`` with
+       release 1.1
+   * - P2
+     - The expected savings added up to 11.2 mW with three errors that cancelled. The bank
+       registers were given the quarter of their power that remains (0.6 mW) instead of the
+       three quarters saved (1.6 mW). The tree below the gates was counted at the whole tree's
+       2.5 uW a sink, though the trunk down to each gate keeps running (1.6 uW). The new gates'
+       own power and the busy ``replay_ctrl`` flops were left out. Without the tree buffer change
+       the rows gave 7.0 mW against 7.75 mW needed.
+     - Medium
+     - The plan's table is recomputed (9.0 mW without the buffer change), the baseline's missing
+       repair cells are counted, and the buffer change is margin, kept only if the built tree
+       meets slew, skew and the port budgets.
+     - Release run's power figure and the before-and-after table
+   * - P3
+     - The plan counted the capture flops' later clock, behind their gate, as read-path margin.
+       The tree may balance it away, and the same skew comes off the hold margin from ``A_DOUT``
+       to the capture flops at the fast corner.
+     - Low
+     - No credit is taken. Hold from ``A_DOUT`` at the fast corner is timed with the slews as
+       built.
+     - Sign-off hold at the fast corner
 
 Some points needed only clearer wording: A_BM is tied to all ones, the two SRAMs of a bank hold
 bits 47:0 and 95:48, and the bank-mux distance and the encoder fold (at most 41 inputs a parity

@@ -375,7 +375,8 @@ timing exception, and the flow times each one against the rising edge at its gat
    * - ``replay_ring``
      - ``captured[b]`` (96 each)
      - 4
-     - ``read_access[b]``, the cycle in which a read of bank b is at the macro pins
+     - ``read_access[b]``, the read flag of bank b registered at the edge at which the macro
+       samples the read, so high in the cycle in which its data stand at ``A_DOUT`` (P7)
      - 2.2 mW and its tree
    * - ``replay_ring``
      - ``read_word``
@@ -387,7 +388,7 @@ timing exception, and the flow times each one against the rising edge at its gat
      - ``row[b]`` and ``bank_data[b]`` (104 each)
      - 4
      - ``bank_next[b]``, the existing load enable
-     - 0.6 mW and three quarters of its tree
+     - 1.6 mW (three cycles in four) and that part of its tree
    * - ``csr``
      - each of the ten counters
      - 10
@@ -403,7 +404,7 @@ timing exception, and the flow times each one against the rising edge at its gat
        ``frame_live`` (243 flops)
      - 1
      - the decision (word 63 outside the quiet time) or a valid message at the FIFO head
-     - 0.8 mW and its tree
+     - 0.8 mW from its idle flops, about 0.5 mW from the others, and its tree
 
 Every gated register keeps its own load condition under the gate, so each enable only has to
 include the cycles in which its registers load. The read data register of ``csr`` and the
@@ -412,8 +413,10 @@ clock must stay at the port-register skew, and the second sits at the clock cros
 
 The SRAM clock is never gated, since the ring writes in every cycle. Its capture flops now sit
 behind their bank's gate, so the SRAM joins the gate's input net through a buffer of its own
-instead of their leaf. The capture flops then see the clock later than the macro, by about the
-gate's delay, which adds to the read path's 1.3 ns.
+instead of their leaf. The capture flops may then see the clock later than the macro, by up to
+the gate's delay. We take no credit for that in the read path's 1.3 ns, and the same skew comes
+off the hold margin from ``A_DOUT`` to the capture flops, which sign-off times at the fast
+corner with the clock slews as built.
 
 SRAM strobes
 ------------
@@ -428,9 +431,9 @@ Clock tree
 The tree took sg13g2_buf_8 for its leaves, each of which drives at most eight flops and 60 um
 of wire, about 35 fF, and for the trunk segments every 100 um. An sg13g2_buf_4 switches half the
 internal energy (0.020 against 0.041 pJ a transition) and loads its driver with 3.7 instead of
-8.6 fF. The tree is therefore built of sg13g2_buf_4 below the sg13g2_buf_16 roots, and we expect
-about 3 mW less from the tree. The tree's skew and insertion delay are judged after the tree
-is built, against the port budgets and the port-register skew.
+8.6 fF. The tree is therefore built of sg13g2_buf_4 below the sg13g2_buf_16 roots. The tree's
+slew, skew and insertion delay are judged after it is built, against the port budgets and the
+port-register skew.
 
 Repair
 ------
@@ -449,9 +452,34 @@ Not changed
 - The ingress FIFO's entries are gated already. Most of their 5.53 mW is the data toggling at
   every entry's D pin, which a gate does not stop.
 
-Together the changes should save about 5.9 mW in registers and strobes, about 2.3 mW in the
-tree below the new gates and about 3 mW from the smaller tree buffers, against the 7.75 mW
-needed.
+The expected savings add up as follows. The baseline was measured before the routed repair,
+whose 40 to 100 cells add about 0.1 mW, so about 7.9 mW must go.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part
+     - mW
+   * - Gated idle registers (``captured``, ``read_word``, ``csr``, ``replay_ctrl``)
+     - 4.7
+   * - ``row`` and ``bank_data``, clocked one cycle in four
+     - 1.6
+   * - Busy ``replay_ctrl`` flops, clocked only at decisions and messages
+     - 0.5
+   * - SRAM strobes
+     - 0.4
+   * - Leaf buffers below the new gates, about 1,230 sinks at 1.6 uW (the leaves' 9.37 mW over
+       5,787 sinks), since the trunk down to each gate keeps running
+     - 2.0
+   * - 21 new gates, clocked in every cycle
+     - -0.2
+   * - Total without the tree buffer change
+     - 9.0
+
+The change to sg13g2_buf_4 is margin on top, worth up to 3.5 mW if every leaf can take the
+smaller buffer. It is kept only if the built tree meets the clock slew, the port-register skew
+and the port budgets.
 
 Floorplan
 =========
