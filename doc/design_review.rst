@@ -9,8 +9,8 @@ says. Rows R1 to R9 come from the first design review and rows S1 to S5 from the
 to M4 come from the Murphi models of the replay protocol, which were checked before the replay
 controller was written. M4 is not a fault but is listed because the registers show it. Rows C1
 to C4 are hazards that timing closure of the routed design found. Rows P1 to P3 come from a
-review of the plan's clocking and power section for release 1.2, taken before its RTL and flow
-changes were built, in a review that was given only the requirements and the plan.
+review of the plan's clocking and power section for release 1.2, which was given only the
+requirements and the plan and came before the RTL and flow changes were built.
 
 The model runs and the first synthesis named below have been run. The bench runs (named as in
 the top-level test plan) pass on the RTL, and on the synthesized and final netlists in the full

@@ -2,6 +2,7 @@
 module csr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        wr_valid,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -44,8 +45,16 @@ module csr (
 
   // CONFIGURATION
   logic [31:0] scratch;
+  logic        config_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (write_fill || write_scratch),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_fill <= 8'h00;
       scratch <= 32'h0000_0000;
@@ -69,10 +78,18 @@ module csr (
 
   for (genvar index = 0; index < COUNTERS; index++) begin : counter
     logic write_counter;
+    logic counter_clk;
 
     assign write_counter = wr_valid && wr_addr[7:6] == 2'b00 && counter_offset == 6'(index);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_counter || events[index]),
+      .scan_en   (scan_en),
+      .gated_clk (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
         counters[index] <= 16'h0000;
       end else if (write_counter) begin
@@ -91,7 +108,16 @@ module csr (
 
   assign write_nak_duplicate = wr_valid && wr_addr == {2'b00, ADDR_NAK_DUPLICATE};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic nak_duplicate_clk;
+
+  clock_gate u_nak_duplicate_gate (
+    .clk       (clk),
+    .enable    (write_nak_duplicate || ev_nak_duplicate),
+    .scan_en   (scan_en),
+    .gated_clk (nak_duplicate_clk)
+  );
+
+  always_ff @(posedge nak_duplicate_clk or negedge rst_n) begin
     if (!rst_n) begin
       nak_duplicate <= 16'h0000;
     end else if (write_nak_duplicate) begin

@@ -120,6 +120,7 @@ module mfec (
   replay_ctrl u_ctrl (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .msg_valid       (msg_valid),
     .msg_type        (msg_type),
     .msg_field       (msg_field),
@@ -150,6 +151,7 @@ module mfec (
   csr u_csr (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .wr_valid        (msg_valid && msg_type == TYPE_WRITE),
     .wr_addr         (msg_field),
     .wr_data         (msg_data),

@@ -2,6 +2,7 @@
 module replay_ctrl (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       msg_valid,       // message FIFO head, taken every cycle it is valid
   input  logic [1:0] msg_type,
   input  logic [7:0] msg_field,
@@ -128,6 +129,18 @@ module replay_ctrl (
   assign live = !replay && !resend;
   assign grow = decide && live;
 
+  // STATE CLOCK
+  // The window, the slot table, the queue and the frame's slot and sequence change only with a
+  // decision or a message, so they are clocked only then.
+  logic state_clk;
+
+  clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (decide || msg_valid),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
   assign ev_frame_live = decide && live;
   assign ev_frame_replay = decide && replay;
   assign ev_frame_resend = decide && resend;
@@ -173,7 +186,7 @@ module replay_ctrl (
 
   assign tail_mark = push ? 16'(1) << tail : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       occupied <= '0;
       acked <= '0;
@@ -191,7 +204,7 @@ module replay_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (push) begin
       queue_slot[tail] <= msg_field[3:0];
     end
@@ -206,7 +219,7 @@ module replay_ctrl (
     assign freed[i] = (slot_offset <= offset);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_busy <= '0;
     end else begin
@@ -214,7 +227,7 @@ module replay_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (grow) begin
       slot_high[next_sequence[3:0]] <= next_sequence[7:4];
     end
@@ -234,14 +247,11 @@ module replay_ctrl (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       oldest <= '0;
       next_sequence <= '0;
       count <= '0;
-      quiet <= 1'b1;
-      quiet_frames <= '0;
-      frame_index <= '0;
       frame_active <= 1'b0;
       frame_live <= 1'b0;
     end else begin
@@ -252,11 +262,6 @@ module replay_ctrl (
         next_sequence <= next_sequence + 8'd1;
       end
       count <= count_next;
-      if (frame_index == 6'd63 && quiet) begin
-        quiet_frames <= quiet_frames + 5'd1;
-        quiet <= !decide;
-      end
-      frame_index <= frame_index + 6'd1;
       if (decide) begin
         frame_active <= 1'b1;
         frame_live <= live;
@@ -264,7 +269,21 @@ module replay_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet <= 1'b1;
+      quiet_frames <= '0;
+      frame_index <= '0;
+    end else begin
+      if (frame_index == 6'd63 && quiet) begin
+        quiet_frames <= quiet_frames + 5'd1;
+        quiet <= !decide;
+      end
+      frame_index <= frame_index + 6'd1;
+    end
+  end
+
+  always_ff @(posedge state_clk) begin
     if (decide) begin
       frame_slot <= replay ? (found ? taken_slot : msg_field[3:0]) : (resend ? oldest : next_sequence[3:0]);
     end

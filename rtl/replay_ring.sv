@@ -34,16 +34,23 @@ module replay_ring (
   end
 
   // Each bank has its own row and data registers, placed at its channel, because the two
-  // stacks lie some 1,400 um apart. Only the accessed bank's registers load.
-  logic [7:0]  row [4];
-  logic [95:0] bank_data [4];
+  // stacks lie some 1,400 um apart. Only the accessed bank's registers are clocked.
+  logic [3:0][7:0]  row;
+  logic [3:0][95:0] bank_data;
 
   for (genvar b = 0; b < 4; b++) begin : g_access
-    always_ff @(posedge clk) begin
-      if (bank_next[b]) begin
-        row[b] <= {frame_slot[1:0], frame_index};
-        bank_data[b] <= frame_word;
-      end
+    logic access_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (bank_next[b]),
+      .scan_en   (scan_en),
+      .gated_clk (access_clk)
+    );
+
+    always_ff @(posedge access_clk) begin
+      row[b] <= {frame_slot[1:0], frame_index};
+      bank_data[b] <= frame_word;
     end
   end
 
@@ -58,7 +65,8 @@ module replay_ring (
 
   // BANKS
   logic [95:0] macro_data [4];
-  logic [95:0] captured [4];
+  logic [3:0][95:0] captured;
+  logic [3:0]  read_access;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     sram_256x48 u_low (
@@ -79,15 +87,23 @@ module replay_ring (
       .read_data  (macro_data[b][95:48])
     );
 
-    // Captured every cycle right at the pins, because clock to A_DOUT leaves
-    // little of the cycle for wire.
-    always_ff @(posedge clk) begin
+    // Captured right at the pins, because clock to A_DOUT leaves little of the cycle for
+    // wire. The capture clock runs only in the cycle after a read of this bank.
+    logic capture_clk;
+
+    clock_gate u_capture_gate (
+      .clk       (clk),
+      .enable    (read_access[b]),
+      .scan_en   (scan_en),
+      .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
       captured[b] <= macro_data[b];
     end
   end
 
   // READ BANK, P6 AND P7
-  logic [3:0] read_access;
   logic [3:0] read_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -110,7 +126,28 @@ module replay_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The bank mux register is clocked while a bank is selected and once more after, to load
+  // the zero that the mux gives when none is, so it reads as if clocked every cycle. The first
+  // cycle after reset clears it too.
+  logic holding;
+  logic read_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holding <= 1'b1;
+    end else begin
+      holding <= |read_select;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (holding || |read_select),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_word <= selected;
   end
 
