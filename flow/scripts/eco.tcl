@@ -181,8 +181,11 @@ if {[llength $touched]} {
   # TopMetal1 (DRT-0155 otherwise)
   source $rules_dir/layers.tcl
   detailed_route -output_drc $reports_dir/5_4_eco_drc.rpt -save_guide_updates -verbose 1
-  repair_routed_antennas $reports_dir/5_4_eco_antenna.txt $reports_dir/5_4_eco_drc.rpt
   global_connect
 }
+
+# Antennas are repaired in a session of their own (eco_antenna.tcl): repair_antennas after the
+# incremental global route of this session stopped the tool with signal 11 in
+# GlobalRouter::addDirtyNet.
 
 write_db $results_dir/5_4_eco.odb
