@@ -40,7 +40,7 @@ signoff:
 signoff-mfec: gds scan-sim xprop-sim views pin-check
 	$(MAKE) --no-print-directory abstract-check
 	signoff run signoff/mfec.toml -j 8
-	$(MAKE) reserved-drc compliance
+	$(MAKE) reserved-drc compliance power-breakdown
 
 include flow/checks/compliance.mk
 include flow/checks/reserved_drc.mk
@@ -76,3 +76,14 @@ abstract-check:
 	@mkdir -p $(VIEWS_DIR)
 	$(PYTHON_EXE) flow/checks/abstract_check.py --lef $(VIEWS_DIR)/mfec.lef --reference $(ABSTRACT_REFERENCE) \
 	  --report $(VIEWS_DIR)/abstract_check.txt
+
+# POWER BREAKDOWN
+# The sign-off run's workload power by group, unit, register, clock branch and data buffer
+.PHONY: power-breakdown
+POWER_RUN ?= build/signoff/mfec
+
+power-breakdown:
+	python3 flow/power/breakdown.py --signoff $(POWER_RUN) --netlist $(POWER_RUN)/layout/final.v \
+	  --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --json $(POWER_RUN)/power_breakdown.json \
+	  > $(POWER_RUN)/power_breakdown.txt || { cat $(POWER_RUN)/power_breakdown.txt; exit 1; }
+	@head -n 8 $(POWER_RUN)/power_breakdown.txt

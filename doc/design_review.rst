@@ -250,7 +250,7 @@ Metal5 marker and no violation.
        own power and the busy ``replay_ctrl`` flops were left out. Without the tree buffer change
        the rows gave 7.0 mW against 7.75 mW needed.
      - Medium
-     - The plan's table is recomputed (9.0 mW without the buffer change), the baseline's missing
+     - The plan's table is recomputed (9.0 mW without the buffer change, 8.6 mW once the SRAM strobe change was dropped), the baseline's missing
        repair cells are counted, and the buffer change is margin, kept only if the built tree
        meets slew, skew and the port budgets.
      - Release run's power figure and the before-and-after table

@@ -421,9 +421,14 @@ corner with the clock slews as built.
 SRAM strobes
 ------------
 
-``A_WEN`` and ``A_REN`` are ANDed with the macro's ``A_MEN``, so an idle macro sees neither.
-The macro's Liberty charges 0.515 pJ at each edge with ``A_WEN`` high and ``A_MEN`` low, and
-0.306 pJ with ``A_REN`` high, so we expect about 0.4 mW less.
+We first ANDed ``A_WEN`` and ``A_REN`` with ``A_MEN``, since the macro's Liberty charges
+0.515 pJ at each edge of an idle macro with ``A_WEN`` high and 0.306 pJ with ``A_REN`` high,
+about 0.4 mW in all. The trial build then read 4.15 mW for the eight macros in place of 14.13 mW,
+although two of them still write in every cycle. The power analysis takes each pin's duty on its
+own and multiplies them for a ``when`` condition, so with ``A_WEN`` following ``A_MEN`` the write
+condition of each macro counted 0.25 x 0.25 of the cycles in place of 0.25. The strobes were
+therefore left as in release 1.1, because the change would have saved about 0.4 mW in the
+hardware and hidden about 10 mW in the figure.
 
 Clock tree
 ----------
@@ -467,15 +472,13 @@ whose 40 to 100 cells add about 0.1 mW, so about 7.9 mW must go.
      - 1.6
    * - Busy ``replay_ctrl`` flops, clocked only at decisions and messages
      - 0.5
-   * - SRAM strobes
-     - 0.4
    * - Leaf buffers below the new gates, about 1,230 sinks at 1.6 uW (the leaves' 9.37 mW over
        5,787 sinks), since the trunk down to each gate keeps running
      - 2.0
    * - 21 new gates, clocked in every cycle
      - -0.2
    * - Total without the tree buffer change
-     - 9.0
+     - 8.6
 
 The change to sg13g2_buf_4 is margin on top, worth up to 3.5 mW if every leaf can take the
 smaller buffer. It is kept only if the built tree meets the clock slew, the port-register skew

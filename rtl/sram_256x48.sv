@@ -8,13 +8,11 @@ module sram_256x48 (
   output logic [47:0] read_data
 );
 
-  // The strobes stay low while the macro is not enabled, where the macro draws power from an
-  // asserted A_WEN or A_REN at each clock edge although it does no access.
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
-    .A_WEN       (enable && write),
-    .A_REN       (enable && !write),
+    .A_WEN       (write),
+    .A_REN       (!write),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 # The kit's fanout limit of 8 binds the tree too, so leaves take at most 8 sinks, and the trunk
 # from the south-centre clk pin is buffered every 100 um. The trunks get no wider spacing rule:
 # with it they took three tracks each on Metal4 and Metal5 and overflowed the channel mouths.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 
@@ -115,7 +115,19 @@ foreach net [$block getNets] {
 puts "$moved flops moved from trunk nets to leaves"
 
 # Each SRAM joins the leaf net of its capture flops with the fewest sinks. When every such leaf
-# is full, a twin of the leaf's buffer on the same input net drives the SRAM alone.
+# is full, a twin of the leaf's buffer on the same input net drives the SRAM alone. The capture
+# flops may sit behind a clock gate, but the SRAM writes in every cycle, so it then takes a twin
+# on the gate's input net.
+proc gate_above {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} { return $inst }
+    if {![string match sg13g2_buf_* $master]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
 foreach entry $sram_clocks {
   lassign $entry pin captures
   set best ""
@@ -123,21 +135,31 @@ foreach entry $sram_clocks {
     set leaf [[$flop findITerm CLK] getNet]
     if {$best eq "" || [llength [sinks $leaf]] < [llength [sinks $best]]} { set best $leaf }
   }
-  if {[llength [sinks $best]] < 8} {
+  set gate [gate_above $best]
+  if {$gate eq "" && [llength [sinks $best]] < 8} {
     $pin connect $best
     continue
   }
   set driver [[$best getFirstOutput] getInst]
-  set twin [odb::dbInst_create $block [$driver getMaster] "[[$pin getInst] getName]_clock_buffer"]
+  if {$gate ne ""} {
+    set master [expr {[string match sg13g2_buf_* [[$driver getMaster] getName]] ? [$driver getMaster] : [[ord::get_db] findMaster sg13g2_buf_8]}]
+    set source [[$gate findITerm CLK] getNet]
+    set origin "clock gate [$gate getName]"
+  } else {
+    set master [$driver getMaster]
+    set source [[$driver findITerm A] getNet]
+    set origin [$driver getName]
+  }
+  set twin [odb::dbInst_create $block $master "[[$pin getInst] getName]_clock_buffer"]
   set twin_net [odb::dbNet_create $block "[[$pin getInst] getName]_clock"]
   $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm A] connect $source
   [$twin findITerm X] connect $twin_net
   $pin connect $twin_net
   lassign [$pin getAvgXY] found x y
-  $twin setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] $y
+  $twin setLocation [expr {$x - [$master getWidth] / 2}] $y
   $twin setPlacementStatus PLACED
-  puts "[[$pin getInst] getName] clocked by its own twin of [$driver getName]"
+  puts "[[$pin getInst] getName] clocked by its own twin beside $origin"
 }
 
 # NET NAMES
