@@ -77,8 +77,9 @@ module csr (
                    ev_frame_resend, ev_frame_replay, ev_frame_live};
 
   for (genvar index = 0; index < COUNTERS; index++) begin : counter
-    logic write_counter;
-    logic counter_clk;
+    logic        write_counter;
+    logic        counter_clk;
+    logic [15:0] count;
 
     assign write_counter = wr_valid && wr_addr[7:6] == 2'b00 && counter_offset == 6'(index);
 
@@ -91,18 +92,18 @@ module csr (
 
     always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
-        counters[index] <= 16'h0000;
+        count <= 16'h0000;
       end else if (write_counter) begin
-        counters[index] <= wr_data[15:0];
-      end else if (events[index] && counters[index] != 16'hFFFF) begin
-        counters[index] <= counters[index] + 16'd1;
+        count <= wr_data[15:0];
+      end else if (events[index] && count != 16'hFFFF) begin
+        count <= count + 16'd1;
       end
     end
+
+    assign counters[index] = count;
   end
 
   // DUPLICATE NAK COUNTER
-  // A register of its own after the counter array, so that the array and its register names stay
-  // as they were before this counter was added
   logic        write_nak_duplicate;
   logic [15:0] nak_duplicate;
 

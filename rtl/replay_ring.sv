@@ -35,11 +35,13 @@ module replay_ring (
 
   // Each bank has its own row and data registers, placed at its channel, because the two
   // stacks lie some 1,400 um apart. Only the accessed bank's registers are clocked.
-  logic [3:0][7:0]  row;
-  logic [3:0][95:0] bank_data;
+  logic [7:0]  row [4];
+  logic [95:0] bank_data [4];
 
   for (genvar b = 0; b < 4; b++) begin : g_access
-    logic access_clk;
+    logic        access_clk;
+    logic [7:0]  row_held;
+    logic [95:0] data_held;
 
     clock_gate u_gate (
       .clk       (clk),
@@ -49,9 +51,12 @@ module replay_ring (
     );
 
     always_ff @(posedge access_clk) begin
-      row[b] <= {frame_slot[1:0], frame_index};
-      bank_data[b] <= frame_word;
+      row_held <= {frame_slot[1:0], frame_index};
+      data_held <= frame_word;
     end
+
+    assign row[b] = row_held;
+    assign bank_data[b] = data_held;
   end
 
   // MACRO STROBES
@@ -65,7 +70,7 @@ module replay_ring (
 
   // BANKS
   logic [95:0] macro_data [4];
-  logic [3:0][95:0] captured;
+  logic [95:0] captured [4];
   logic [3:0]  read_access;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -89,7 +94,8 @@ module replay_ring (
 
     // Captured right at the pins, because clock to A_DOUT leaves little of the cycle for
     // wire. The capture clock runs only in the cycle after a read of this bank.
-    logic capture_clk;
+    logic        capture_clk;
+    logic [95:0] capture_held;
 
     clock_gate u_capture_gate (
       .clk       (clk),
@@ -99,8 +105,10 @@ module replay_ring (
     );
 
     always_ff @(posedge capture_clk) begin
-      captured[b] <= macro_data[b];
+      capture_held <= macro_data[b];
     end
+
+    assign captured[b] = capture_held;
   end
 
   // READ BANK, P6 AND P7
