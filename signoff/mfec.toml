@@ -131,3 +131,10 @@ reason = "FIFO words are loaded into the head register, msg_slot decoded from th
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# POWER BENCH
+# Gate checkers are bound into replay_ring, csr, replay_ctrl and the SRAM macros.
+[[extra_bench]]
+top = "mfec_power_tb"
+files = ["tb/mfec_tb_pkg.sv", "tb/bc_driver.sv", "tb/power/mfec_power_checks.sv", "tb/power/mfec_power_tb.sv"]
+plusargs = ["+bc_phase_ns=6.1"]

@@ -4,6 +4,7 @@ module csr_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        wr_valid = 1'b0;
   logic [7:0]  wr_addr = 8'h00;
   logic [31:0] wr_data = 32'h0;
@@ -22,6 +23,7 @@ module csr_tb;
   csr dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .wr_valid(wr_valid),
     .wr_addr(wr_addr),
     .wr_data(wr_data),
@@ -43,6 +45,117 @@ module csr_tb;
     .reg_addr(reg_addr),
     .reg_rdata(reg_rdata)
   );
+
+  // GATED CLOCKS
+  // Gate g (0 to 9) clocks the counter at address 4 + g, gate 10 FILL and SCRATCH.
+  localparam int GATES = 11;
+
+  logic [GATES-1:0] gate_clock;
+  int               gate_edges [GATES];
+  int               gate_expected [GATES];
+
+  for (genvar g = 0; g < 9; g++) begin : g_counter_clock
+    assign gate_clock[g] = dut.counter[g].counter_clk;
+  end
+  assign gate_clock[9] = dut.nak_duplicate_clk;
+  assign gate_clock[10] = dut.config_clk;
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gate_edges
+    always @(posedge gate_clock[g]) gate_edges[g]++;
+  end
+
+  function automatic bit gate_enable(input int gate);
+    if (gate == 10) begin
+      return wr_valid && (wr_addr == 8'h01 || wr_addr == 8'h02);
+    end
+    return (wr_valid && wr_addr == 8'(gate + 4)) || events[gate];
+  endfunction
+
+  // Inputs are stable at the rising edge, and every gated edge has come by the falling one.
+  always @(posedge clk) begin
+    for (int g = 0; g < GATES; g++) begin
+      gate_expected[g] += int'(scan_en || gate_enable(g));
+    end
+  end
+
+  always @(negedge clk) begin
+    for (int g = 0; g < GATES; g++) begin
+      if (gate_edges[g] != gate_expected[g]) begin
+        $display("FAIL: %0t: gate %0d gave %0d edges, its write or event %0d", $time, g, gate_edges[g], gate_expected[g]);
+        failures++;
+        gate_edges[g] = gate_expected[g];
+      end
+    end
+  end
+
+  // REFERENCE MODEL
+  // Runs from a reset, and predicts reg_rdata after every edge.
+  bit          modelling = 1'b0;
+  logic [15:0] model_counters [10];
+  logic [7:0]  model_fill;
+  logic [31:0] model_scratch;
+  logic [5:0]  model_address;
+  logic [31:0] model_rdata;
+  int          model_checks = 0;
+  int          write_meets_event = 0;
+  int          saturated_events = 0;
+  int          increments = 0;
+
+  function automatic logic [31:0] model_read(input logic [5:0] address);
+    case (address)
+      6'h00: return 32'h4D46_4543;
+      6'h01: return {24'h0, model_fill};
+      6'h02: return model_scratch;
+      6'h03: return {st_next_seq, 7'd0, st_quiet, 3'd0, st_queue, 3'd0, st_unacked};
+      default: return (address >= 6'h04 && address <= 6'h0D) ? {16'h0, model_counters[address - 6'h04]} : 32'h0;
+    endcase
+  endfunction
+
+  task automatic model_start();
+    for (int i = 0; i < 10; i++) begin
+      model_counters[i] = 16'h0;
+    end
+    model_fill = 8'h00;
+    model_scratch = 32'h0;
+    model_address = 6'h00;
+    modelling = 1'b1;
+  endtask
+
+  always @(posedge clk) begin
+    if (modelling) begin
+      model_rdata = model_read(model_address);
+      for (int i = 0; i < 10; i++) begin
+        if (wr_valid && wr_addr == 8'(i + 4)) begin
+          model_counters[i] = wr_data[15:0];
+          write_meets_event += int'(events[i]);
+        end else if (events[i]) begin
+          if (model_counters[i] == 16'hFFFF) begin
+            saturated_events++;
+          end else begin
+            model_counters[i]++;
+            increments++;
+          end
+        end
+      end
+      if (wr_valid && wr_addr == 8'h01) begin
+        model_fill = wr_data[7:0];
+      end
+      if (wr_valid && wr_addr == 8'h02) begin
+        model_scratch = wr_data;
+      end
+      model_address = reg_addr;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (modelling) begin
+      model_checks++;
+      if (reg_rdata !== model_rdata) begin
+        $display("FAIL: %0t: reg_rdata %08h, the model has %08h", $time, reg_rdata, model_rdata);
+        failures++;
+      end
+    end
+  end
 
   // Inputs change after the falling edge, so each is sampled at the next rising edge.
   task automatic write(input logic [7:0] address, input logic [31:0] value);
@@ -256,6 +369,69 @@ module csr_tb;
     check_read(6'h02, 32'h0);
     check_read(6'h0C, 32'h0);
     check_read(6'h0D, 32'h0);
+
+    // SCAN SHIFT OPENS EVERY GATE AND CHANGES NO REGISTER
+    write(8'h01, 32'h0000_00A5);
+    write(8'h02, 32'h5555_AAAA);
+    write(8'h08, 32'h0000_0042);
+    begin
+      int start [GATES];
+      @(negedge clk);
+      start = gate_edges;
+      scan_en = 1'b1;
+      repeat (16) @(negedge clk);
+      scan_en = 1'b0;
+      for (int g = 0; g < GATES; g++) begin
+        if (gate_edges[g] - start[g] != 16) begin
+          $display("FAIL: gate %0d gave %0d edges in 16 shift cycles", g, gate_edges[g] - start[g]);
+          failures++;
+        end
+      end
+    end
+    check_read(6'h01, 32'h0000_00A5);
+    check_read(6'h02, 32'h5555_AAAA);
+    check_read(6'h08, 32'h0000_0042);
+    check_read(6'h0D, 32'h0);
+
+    // RANDOM WRITES, EVENTS AND READS AGAINST THE MODEL
+    // Counter writes favour values near 0xFFFF so that saturation comes often.
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    model_start();
+    repeat (4000) begin
+      @(negedge clk);
+      for (int i = 0; i < 10; i++) begin
+        events[i] = ($urandom_range(99) < 30);
+      end
+      wr_valid = ($urandom_range(99) < 20);
+      case ($urandom_range(9))
+        0: wr_addr = 8'($urandom_range(255));
+        1: wr_addr = 8'($urandom_range(3));
+        default: wr_addr = 8'($urandom_range(13, 4));
+      endcase
+      wr_data = $urandom();
+      if ($urandom_range(1)) begin
+        wr_data[15:0] = 16'hFFF0 | 16'($urandom_range(15));
+      end
+      reg_addr = ($urandom_range(7) == 0) ? 6'($urandom_range(63)) : 6'($urandom_range(13));
+      st_unacked = 5'($urandom_range(16));
+      st_queue = 5'($urandom_range(16));
+      st_quiet = 1'($urandom_range(1));
+      st_next_seq = 8'($urandom_range(255));
+    end
+    @(negedge clk);
+    events = 10'h000;
+    wr_valid = 1'b0;
+    @(negedge clk);
+    modelling = 1'b0;
+    $display("model checks %0d, increments %0d, writes with an event %0d, increments held at 0xFFFF %0d",
+             model_checks, increments, write_meets_event, saturated_events);
+    if (increments < 1000 || write_meets_event < 100 || saturated_events < 100) begin
+      $display("FAIL: the random phase met too few increments, writes with events or saturated counters");
+      failures++;
+    end
 
     if (failures == 0) begin
       $display("csr_tb PASS");

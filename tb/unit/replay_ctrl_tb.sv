@@ -7,6 +7,7 @@ module replay_ctrl_tb;
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
+  logic       scan_en = 1'b0;
   logic       msg_valid = 1'b0;
   logic [1:0] msg_type = '0;
   logic [7:0] msg_field = '0;
@@ -41,9 +42,43 @@ module replay_ctrl_tb;
     checks++;
     if (!condition) begin
       errors++;
-      $display("%0t: %s", $time, what);
+      $display("FAIL: %0t: %s", $time, what);
     end
   endtask
+
+  // STATE CLOCK
+  // A decision is word 63 from the 20th frame after the reset on, and the gate must pass exactly
+  // the edges with a decision or a message.
+  int  word_63_edges = 0;
+  int  state_edges = 0;
+  int  state_expected = 0;
+  int  gated_off = 0;
+  bit  decision_edge;
+
+  assign decision_edge = rst_n && frame_index == 6'd63 && word_63_edges >= 19;
+
+  always @(posedge dut.state_clk) state_edges++;
+
+  always @(posedge clk) begin
+    state_expected += int'(scan_en || decision_edge || msg_valid);
+    gated_off += int'(rst_n && !(scan_en || decision_edge || msg_valid));
+    if ((ev_frame_live || ev_frame_replay || ev_frame_resend) != decision_edge) begin
+      errors++;
+      $display("FAIL: %0t: decision events %b%b%b at word %0d", $time, ev_frame_resend, ev_frame_replay, ev_frame_live, frame_index);
+    end
+    if (rst_n && frame_index == 6'd63) begin
+      word_63_edges++;
+    end
+  end
+
+  always @(negedge clk) begin
+    checks++;
+    if (state_edges != state_expected) begin
+      errors++;
+      $display("FAIL: %0t: state clock gave %0d edges, decisions and messages %0d", $time, state_edges, state_expected);
+      state_edges = state_expected;
+    end
+  end
 
   // Message in the current cycle, outcome checked before the edge that takes it. A
   // duplicate is a NAK dropped because its frame is queued.
@@ -60,6 +95,23 @@ module replay_ctrl_tb;
     msg_valid = 1'b0;
     #1;
     expect_that(!ev_nak_duplicate, "duplicate event without a message");
+  endtask
+
+  // A register write or error report at the head opens the gate and changes nothing here.
+  // A decision in the same cycle may still move the window.
+  task automatic other_message(input logic [1:0] kind, input bit decision_cycle = 1'b0);
+    logic [4:0] unacked;
+    logic [4:0] queue;
+    unacked = st_unacked;
+    queue = st_queue;
+    msg_valid = 1'b1;
+    msg_type = kind;
+    msg_field = 8'($urandom_range(255));
+    #1;
+    expect_that(!ev_ack && !ev_nak && !ev_msg_drop && !ev_nak_duplicate, $sformatf("message type %0d counted", kind));
+    @(negedge clk);
+    msg_valid = 1'b0;
+    expect_that(decision_cycle || (st_unacked == unacked && st_queue == queue), $sformatf("message type %0d changed the window", kind));
   endtask
 
   task automatic to_word(input int word);
@@ -160,6 +212,37 @@ module replay_ctrl_tb;
     to_word(63);
     message(ACK, 8'd10, 1'b1);
     expect_that(frame_live && frame_sequence == 8'd19 && st_unacked == 5'd9, "ACK(10) with the live decision of 19");
+
+    // WRITE AND ERROR MESSAGES, ALSO IN A DECISION CYCLE
+    to_word(20);
+    other_message(2'd2);
+    other_message(2'd3);
+    to_word(63);
+    other_message(2'd2, 1'b1);
+    expect_that(frame_live && frame_sequence == 8'd20, "live decision of 20 with a write at the head");
+
+    // SCAN SHIFT OPENS THE GATE AND CHANGES NO STATE
+    to_word(8);
+    begin
+      int start;
+      logic [4:0] unacked;
+      logic [7:0] next;
+      logic [3:0] slot;
+      unacked = st_unacked;
+      next = st_next_seq;
+      slot = frame_slot;
+      start = state_edges;
+      scan_en = 1'b1;
+      repeat (20) @(negedge clk);
+      scan_en = 1'b0;
+      expect_that(state_edges - start == 20, $sformatf("state clock gave %0d edges in 20 shift cycles", state_edges - start));
+      expect_that(st_unacked == unacked && st_next_seq == next && frame_slot == slot && frame_active && frame_live,
+                  "state changed in shift");
+    end
+    message(NAK, 8'd12, 1'b1);
+    decision(1, 12);
+    decision(0, 21 % 16);
+    expect_that(gated_off > 3000, $sformatf("only %0d cycles with the state clock off", gated_off));
 
     $display("checks %0d, errors %0d", checks, errors);
     if (errors == 0 && checks > 60) begin

@@ -1,13 +1,28 @@
 #!/bin/bash
 set -u
 out=${1:-build/unit}
+[ $# -gt 0 ] && shift
+benches=("$@")
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 failed=0
 
-for bench in tb/unit/*_tb.sv; do
+# Benches named after the folder run alone, for example on a changed copy of the RTL
+if [ ${#benches[@]} -eq 0 ]; then
+  benches=(tb/unit/*_tb.sv)
+else
+  benches=("${benches[@]/#/tb/unit/}")
+  benches=("${benches[@]/%/.sv}")
+fi
+
+for bench in "${benches[@]}"; do
   name=$(basename "$bench" .sv)
+  if [ ! -f "$bench" ]; then
+    echo "$name: no such bench"
+    failed=1
+    continue
+  fi
   rm -rf "$out/$name"
   if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
       --timescale 1ns/1ps -DFUNCTIONAL --top-module "$name" -Mdir "$out/$name" "$bench" rtl/*.sv \
