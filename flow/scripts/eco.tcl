@@ -79,6 +79,43 @@ foreach name [lsort -unique [concat [slew_violators] $sram_pins]] {
 }
 report_repair_step $repair_log "after $slew_buffers pin buffers"
 
+# CAPACITANCE AT DRIVERS
+# repair_design estimates the wires itself here (EST-0027) and left a capture flop driving 275 fF
+# of routed wire to the bank mux, which sign-off, with 12% more capacitance, read at 307.6 fF
+# against 300. A driver above 80% of its limit on this extraction therefore gets a buffer beside
+# it that takes all its loads.
+set cap_limits [dict create]
+set liberty [open $slow_liberty]
+while {[gets $liberty line] >= 0} {
+  if {[regexp {^\s*cell \((\w+)\)} $line -> cell]} continue
+  if {[regexp {^\s*pin \((\w+)\)} $line -> lib_pin]} continue
+  if {[regexp {^\s*max_capacitance : ([0-9.]+);} $line -> limit]} { dict set cap_limits $cell/$lib_pin $limit }
+}
+close $liberty
+set slow_scene [sta::find_scene slow]
+set cap_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    set key [$master getName]/[[$iterm getMTerm] getName]
+    set limit [expr {[dict exists $cap_limits $key] ? [dict get $cap_limits $key] : 0.3}]
+    set net [sta::find_net [string map {\\ {}} [[$iterm getNet] getName]]]
+    if {$net eq "NULL" || $net eq ""} { error "no timing net for [[$iterm getNet] getName]" }
+    set load [expr {[$net capacitance $slow_scene max] * 1e12}]
+    if {$load <= 0.8 * $limit} continue
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell [expr {$load > 0.45 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] -net [get_full_name $net] \
+      -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name cap_buffer_$cap_buffers -net_name cap_net_$cap_buffers
+    puts [format "cap buffer %d on %s, %.1f fF against %.0f" $cap_buffers [get_full_name $net] [expr {$load * 1e3}] [expr {$limit * 1e3}]]
+    incr cap_buffers
+  }
+}
+report_repair_step $repair_log "after $cap_buffers driver buffers"
+
 # REPAIR
 # Hold takes the kit's delay cells. Sign-off times the slow corner with this extraction's
 # capacitance raised by 12%, so slew and capacitance keep a 20% margin (a 10% margin left a
