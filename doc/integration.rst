@@ -62,20 +62,15 @@ Hand-off views
 (``build/views/views_check.txt``). Scratch files stay in ``build/views/work/`` and are not part of
 the hand-off.
 
-Release 1.1 adds register 0x0D (NAK_DUPLICATE) by a functional ECO on the routed block of
-release 1.0.1. ``make eco1-checks`` (also run by ``make signoff``) writes the views of the ECO's
-layout into ``build/eco1/views/`` the same way, and the views of release 1.1 into
-``build/eco1/delivered/``: the same files, except that ``mfec.lef`` is the abstract of 1.0.1,
-unchanged. The views check runs on both folders. The ECO keeps the ports, the pin shapes, the
-pin order and the outline, and routes its nets on Metal2 to Metal4 with every wire on Via4 and
-above held as it was, so that Metal5 and TopMetal1, which the abstract draws shape by shape, gain
-nothing. They lose the wires of the nets that it removed or routed again below Metal5, so the
-abstract written from the 1.1 layout has fewer shapes there than 1.0.1's; ``make eco1-compare``
-shows that the 1.0.1 abstract covers the 1.1 layout on every layer, that the delivered abstract is
-the 1.0.1 file byte for byte, and that the pin tables are equal. A chip floorplan built on the
-1.0.1 abstract and pin order therefore stands for 1.1. The timing models, the SPEF, the netlists
-and the SDCs' reference registers are the ECO's own and replace those of 1.0.1. The sign-off
-state of release 1.1 is given in the README, section Status.
+Release 1.2 is a new layout of the same function as release 1.1, with clock gates added for
+power. It keeps the outline, the pins, their shapes and the pin order of 1.1, which ``make
+pin-check`` (the routed pin table against section Pin order) and ``make abstract-check`` (the
+abstract's outline and every pin against release 1.1's, kept as generated text in
+``flow/checks/abstract_1.1.txt``) confirm in ``make signoff``. The abstract's obstructions on
+Metal5 and TopMetal1, which it draws shape by shape, follow the new routing and differ from
+1.1's, so a chip that checked its own Metal5 and TopMetal1 routing against the 1.1 abstract must
+check it again. The timing models, the SPEF, the netlists and the SDCs' reference registers are
+the new layout's own and replace those of 1.1.
 
 .. list-table::
    :header-rows: 1
