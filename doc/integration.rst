@@ -588,6 +588,54 @@ and both must be held at 0 in functional mode. ``scan_mode`` bypasses the reset 
 and the clock gates pass the clock while ``scan_en`` is high. In shift mode the scan ports have
 budgets of 10.0 ns in and out, and the other ports keep their functional budgets.
 
+Known weaknesses
+================
+
+These stand in release 1.2. Each was found by a run, a check or a review and is not fixed.
+
+- The workload power comes from each pin's toggle rate and duty, and a Liberty ``when``
+  condition is weighted by the product of its pins' duties. Correlated pins are therefore
+  mis-weighted. With the SRAM strobes ANDed with ``A_MEN`` the eight macros read 4.15 mW in place
+  of about 14.1 mW (power trial of release 1.2), so the strobes stay as in 1.1. The macros'
+  write condition is weighted correctly only because ``A_WEN`` is high in almost every cycle of
+  the workload. Glitches are not counted.
+- The clock tree of sg13g2_buf_4 is slower and wider than 1.1's sg13g2_buf_8 tree: at the slow
+  corner the ``clk`` sinks see 2.4 to 3.0 ns and about 0.56 ns of skew (1.1: 1.86 to 2.26 ns, 0.40
+  ns). The sign-off's port-register skew and clock slew pass, but the chip sees a later clock at
+  the block's port registers.
+- Fast-corner hold is the tightest figure, about +0.01 ns at sign-off. The routed repair fixes
+  hold with 0.05 ns of margin on OpenROAD's extraction.
+- The routed repair's ``repair_design`` estimates wires itself (EST-0027). Drivers above 80% of
+  their capacitance limit on the routed extraction get a buffer beside them by script, and
+  sign-off's larger capacitance is covered only by that margin.
+- The clock trunks' second route can leave markers between a trunk's via stack and a leaf wire
+  that has no guides in that step. On the baseline build it ran all 64 iterations (24 min) with
+  two markers left, which the routed repair then cleared. ``repair_antennas`` after an incremental
+  global route in one session crashes the tool, so antennas are repaired in a session of their
+  own.
+- The bounded equivalence of each changed unit with release 1.1 holds for the depth given in
+  ``tests/equiv/equiv.mk`` only. ``replay_ctrl`` is checked with one quiet frame in place of
+  twenty.
+- After a scan shift without a reset, ``read_word`` in ``replay_ring`` can hold a nonzero value
+  until the next replay word. ``output_merge`` reads it only in replay slots. Raising ``scan_en``
+  drops a ring read already in flight, since the strobes are blocked in shift.
+- Mutant 25 of the sign-off's draw (``msg_type`` in the message FIFO's head register loses its
+  reset) survives. ``make mutant-proof`` proves that it cannot show at a port.
+- Max and min RC are the same extraction in the hand-off SPEF, since the kit's extraction rules
+  hold one model. Sign-off scales capacitance by 1.12 and 0.88 itself.
+- ``scan_en`` reaches the scan enables through a long buffer chain, so the test-mode model asks
+  for a large setup time (section Shift mode). No check of the block's own sign-off times
+  ``scan_en``, since both modes hold it constant.
+- The timing models give each clock-to-output at one load and follow the output buffer's slope,
+  underated, at other loads, and they do not depend on the slew at the clock pins. The delivered
+  SDCs count the budgets from one register for every corner.
+- The abstract's cover makes Metal3 pins reachable only along Metal3 from outside the block, and
+  chip wires on Metal1 to Metal4 along the block edge keep the wide-metal spacing from it.
+- The planted fault that only the proc form of the reset simulation shows (``head_valid``
+  without reset) shows only because the reset bench never drives ``in_valid``.
+- Detailed placement has given two results on the same inputs (``optimize_mirroring``), so a
+  rebuild may land on another database.
+
 Pin order
 =========
 
