@@ -1,5 +1,5 @@
-# MUTANT 26
-# The sign-off mutant run leaves mutant 26, the head register of the message FIFO without the
+# MUTANT OF THE HEAD TYPE RESET
+# The sign-off mutant run leaves one survivor (26 in release 1.1's draw, 25 in 1.2's), the head register of the message FIFO without the
 # reset of msg_type. Both proofs run on copies that tests/mutants/make_copies.py makes from the
 # RTL, and each has a negative control that must fail.
 .PHONY: mutant-proof
@@ -55,4 +55,4 @@ mutant-proof:
 	  then echo "mutant-proof: readers_control: FAIL, as required, unproven at u_ctrl.is_ack alone"; \
 	  else grep -E '^ERROR|Unproven|successfully' $$log | tail -n 12; echo "mutant-proof: FAIL: readers_control did not fail at is_ack alone"; exit 1; fi
 
-	@echo "mutant-proof: PASS, mutant 26 cannot show at a port of the RTL"
+	@echo "mutant-proof: PASS, the msg_type reset mutant cannot show at a port of the RTL"

@@ -1,7 +1,7 @@
 yosys -import
 
 set copies $::env(MUTANTS_COPIES)/readers
-set sources [list $copies/head_readers.sv $::env(READERS_CTRL)/replay_ctrl.sv $copies/csr.sv]
+set sources [list $copies/head_readers.sv $::env(READERS_CTRL)/replay_ctrl.sv $copies/csr.sv $copies/clock_gate.sv]
 
 # GOLD AND GATE
 # Gold reads the type as the head holds it, gate reads 0 while msg_valid is low
