@@ -5,6 +5,7 @@ package mfec_power_pkg;
   localparam int ERROR_LIMIT = 20;
 
   int failures = 0;
+  int checkers_bound = 0;                // each bound checker counts itself in
 
   // Edges counted from the start of the simulation
   longint clk_edges = 0;
@@ -53,6 +54,8 @@ module ring_gate_check (
   input logic [7:0] macro_read
 );
   import mfec_power_pkg::*;
+
+  initial checkers_bound++;
 
   longint     access_due [4];
   longint     capture_due [4];
@@ -151,6 +154,8 @@ module csr_gate_check (
 );
   import mfec_power_pkg::*;
 
+  initial checkers_bound++;
+
   longint due [CSR_GATES];
 
   initial begin
@@ -195,6 +200,8 @@ module ctrl_gate_check (
   input logic       state_clk
 );
   import mfec_power_pkg::*;
+
+  initial checkers_bound++;
 
   longint due = 0;
   int     frames_since_reset = 0;

@@ -275,6 +275,9 @@ module mfec_power_tb;
     // The parser drops the first packet after its reset.
     request_write(8'h02, 32'h0000_0000);
     request_write(8'h02, 32'hA5A5_5A5A);
+
+    // FRAMES_REPLAY starts close below the top, so that its count passes 16'hFFDF
+    request_write(8'h05, 32'h0000_FFDA);
     wait (word_index >= 0);
 
     // MEASURED WINDOW
@@ -310,7 +313,7 @@ module mfec_power_tb;
     wait (word_index == 20);
     cycles = clk_edges - start_clk;
     read_register(6'h05, value);
-    if (value[15:0] != 16'(repeated_frames) || repeated_frames == 0) begin
+    if (value[15:0] != 16'hFFDA + 16'(repeated_frames) || repeated_frames < 6) begin
       fail($sformatf("FRAMES_REPLAY %0d, %0d repeated frames at the pins", value[15:0], repeated_frames));
     end
     read_register(6'h08, value);
@@ -355,14 +358,22 @@ module mfec_power_tb;
     $display("replay_ctrl state: %0d edges", state_edges - start_state);
     $display("SRAM: %0d of %0d macro edges idle", macro_idle_edges - start_idle, macro_edges - start_macro);
 
-    // The workload must have opened every kind of gate, and left each shut most of the time
-    for (int b = 0; b < 4; b++) begin
-      if (access_edges[b] == start_access[b] || capture_edges[b] == start_capture[b]) begin
-        fail($sformatf("bank %0d gates never opened", b));
+    // The workload must have opened every kind of gate, and left each shut most of the time.
+    // The sign-off's mutant run reads the design flat, where no unit is left to bind the
+    // checkers into. The run then checks the traffic alone and says so.
+    if (checkers_bound == 0) begin
+      $display("NOTE: no gate checker is bound, since the design as read has no units; gate checks not run");
+    end else if (checkers_bound != 3) begin
+      fail($sformatf("%0d of the 3 gate checkers are bound", checkers_bound));
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (access_edges[b] == start_access[b] || capture_edges[b] == start_capture[b]) begin
+          fail($sformatf("bank %0d gates never opened", b));
+        end
       end
-    end
-    if (read_edges == start_read || state_edges == start_state || state_edges - start_state > cycles / 4) begin
-      fail("bank mux or state gate never opened, or the state gate was open in over a quarter of the cycles");
+      if (read_edges == start_read || state_edges == start_state || state_edges - start_state > cycles / 4) begin
+        fail("bank mux or state gate never opened, or the state gate was open in over a quarter of the cycles");
+      end
     end
 
     if (failures == 0) begin
