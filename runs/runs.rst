@@ -267,3 +267,43 @@ timed. Each row's record is the file named.
      - 0
      - 664,203 um2, 35,120 placed cells
      - 2026-12-23-eco1-restore.rst
+   * - Power baseline, 1.1 flow on the folded sources (routed repair crashed; power at detailed route)
+     - 6dae94e
+     - detailed route, ``--only power``: 74.75 mW
+     - +0.489 (extracted, flow)
+     - 0
+     - +0.015 (fast, flow)
+     - 
+     - 2 (trunk route), cleared by the rerun repair
+     - 35,161 cells
+     - 2026-12-23-power-baseline.rst
+   * - Power trial, clock gates, SRAM strobe change and sg13g2_buf_4 tree
+     - b5366eb + tree
+     - GDS, ``--only power,slack,clocks``: 53.56 mW (SRAM figure wrong)
+     - +0.287
+     - 0
+     - +0.061 (fast)
+     - 
+     - 0
+     - 34,197 cells
+     - 2026-12-23-power-trial.rst
+   * - Development run of release 1.2 (clean ``make signoff``, 3,604 s)
+     - 262cc84
+     - full sign-off, electrical and record failed: 64.82 mW
+     - +0.232 (shift)
+     - 0
+     - +0.010 (fast)
+     - 
+     - 0
+     - 658,275 um2, 34,713 placed cells
+     - 2026-12-23-release-1.2-development-run.rst
+   * - Release run of 1.2 (clean ``make signoff``, 3,422 s)
+     - ca4c544
+     - full sign-off, mutants and record failed: 63.96 mW
+     - +0.476 (shift)
+     - 0
+     - +0.031 (fast)
+     - 
+     - 0
+     - 653,930 um2, 34,534 placed cells
+     - 2026-12-23-release-1.2-run.rst
