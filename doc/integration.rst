@@ -600,10 +600,11 @@ These stand in release 1.2. Each was found by a run, a check or a review and is 
   write condition is weighted correctly only because ``A_WEN`` is high in almost every cycle of
   the workload. Glitches are not counted.
 - The clock tree of sg13g2_buf_4 is slower and wider than 1.1's sg13g2_buf_8 tree: at the slow
-  corner the ``clk`` sinks see 2.4 to 3.0 ns and about 0.56 ns of skew (1.1: 1.86 to 2.26 ns, 0.40
-  ns). The sign-off's port-register skew and clock slew pass, but the chip sees a later clock at
-  the block's port registers.
-- Fast-corner hold is the tightest figure, about +0.01 ns at sign-off. The routed repair fixes
+  corner the ``clk`` sinks see 2.2 to 2.9 ns and 0.73 ns of skew at sign-off (1.1: 1.86 to 2.26 ns, 0.41
+  ns). The sign-off's port-register skew and clock slew pass, the slew at 147 ps against 150, and
+  the chip sees a later clock at the block's port registers.
+- Fast-corner hold is the tightest figure, +0.031 ns at sign-off in the release run (+0.010 in
+  the development run). The routed repair fixes
   hold with 0.05 ns of margin on OpenROAD's extraction.
 - The routed repair's ``repair_design`` estimates wires itself (EST-0027). Drivers above 80% of
   their capacitance limit on the routed extraction get a buffer beside them by script, and
@@ -619,7 +620,7 @@ These stand in release 1.2. Each was found by a run, a check or a review and is 
 - After a scan shift without a reset, ``read_word`` in ``replay_ring`` can hold a nonzero value
   until the next replay word. ``output_merge`` reads it only in replay slots. Raising ``scan_en``
   drops a ring read already in flight, since the strobes are blocked in shift.
-- Mutant 25 of the sign-off's draw (``msg_type`` in the message FIFO's head register loses its
+- Mutant 26 of the sign-off's draw (``msg_type`` in the message FIFO's head register loses its
   reset) survives. ``make mutant-proof`` proves that it cannot show at a port.
 - Max and min RC are the same extraction in the hand-off SPEF, since the kit's extraction rules
   hold one model. Sign-off scales capacitance by 1.12 and 0.88 itself.

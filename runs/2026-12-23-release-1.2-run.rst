@@ -19,7 +19,14 @@ Runs
   written from this run. A mutant run with the fixed bench passed (28 of 30, 20 of 20) and left
   survivor 6, the saturation compare of FRAMES_REPLAY in bit 5, which the power bench now
   reaches (commit 06a2d4d).
-- 06a2d4d, the release run: see the section below.
+- 06a2d4d, the release run: clean ``make signoff`` in a fresh clone, started 21:08:21 UTC,
+  3,727 s, exit status 0. ``SIGNOFF PASS mfec: 30 passed`` with ``power_mw=63.96`` against the
+  goal of 67.0, ``record 20 of 20``, mutants 29 of 30 and 20 of 20 (the survivor is the
+  ``msg_type`` reset, which ``make mutant-proof`` settles). Scan shift, the reset simulation in
+  four forms, views, pin table, abstract, reserved-track DRC and the compliance report's four
+  rules all passed. Its figures equal those of ca4c544 except the RTL simulation time.
+  ``signoff run --release`` was not run on these results.
+- CI (``.ci/run`` on a clean clone of a8145f5, empty ``HOME``) passed in 447 s.
 
 Both runs build the same layout: the RTL, constraints and flow are equal in the two commits.
 

@@ -307,3 +307,13 @@ timed. Each row's record is the file named.
      - 0
      - 653,930 um2, 34,534 placed cells
      - 2026-12-23-release-1.2-run.rst
+   * - Release 1.2 run (clean ``make signoff``, 3,727 s)
+     - 06a2d4d
+     - ``mfec`` signed off: 63.96 mW
+     - +0.476 (shift)
+     - 0
+     - +0.031 (fast)
+     - 
+     - 0
+     - 653,930 um2, 34,534 placed cells
+     - 2026-12-23-release-1.2-run.rst

@@ -10,10 +10,10 @@ cycle. It is one flat block in IHP SG13G2 at 133.33 MHz.
 
 Release 1.2 recovers power on the outline and pins of release 1.1: clock gates on the replay
 ring's capture, bank and read registers, the CSR counters and the replay state, and a clock tree
-of sg13g2_buf_4. The figures below are from the clean `make signoff` of commit ca4c544 (fresh clone, 57 min), whose
-sign-off failed only `mutants` and `record` (runs/2026-12-23-release-1.2-run.rst). Commit 06a2d4d
-fixed both without changing the RTL, constraints or flow, so it builds the same layout; its
-clean release run was still running when this was written.
+of sg13g2_buf_4. Release 1.2 is **signed off**: the clean `make signoff` of commit 06a2d4d (fresh
+clone, empty build folder, started 21:08 UTC, 62 min 7 s, exit status 0) gave `SIGNOFF PASS mfec`
+(30 passed) with the power goal met, and every own check passed in it. The figures below are
+from that run (runs/2026-12-23-release-1.2-run.rst).
 
 | Target | Specification | 1.2 | Check |
 |---|---|---|---|
@@ -30,10 +30,10 @@ clean release run was still running when this was written.
 | Die area | 2,236,000 to 2,238,800 um2 | 2,237,373 um2 | sign-off `goals` |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | Line and branch coverage, own bench | 90% each | 100% lines, 97.9% branches | sign-off `coverage` |
-| Mutants caught | 85%, and 70% in control | 29 of 30 and 20 of 20 (run of 06a2d4d, with the power bench) | sign-off `mutants` |
+| Mutants caught | 85%, and 70% in control | 29 of 30 (96.7%), and 20 of 20 | sign-off `mutants` |
 | Pin table and abstract outline and pins | equal to 1.1 | equal (473 pins, 475 LEF pins) | `make pin-check abstract-check` |
-| Reserved Metal5 tracks, TopMetal2, trunks, padding | compliance rules 1 to 4 | not yet run on 1.2 | `make compliance` |
-| Chip wire on every reserved track | no DRC error | not yet run on 1.2 | `make reserved-drc` |
+| Reserved Metal5 tracks, TopMetal2, trunks, padding | compliance rules 1 to 4 | all four pass (least margin 0.005 um, rule 1) | `make compliance` |
+| Chip wire on every reserved track | no DRC error | reserved drc: PASS | `make reserved-drc` |
 | Scan shift through all eight chains | every bit | SCAN PASS | `make scan-sim` |
 | Known outputs after reset, four-state | every control output | XPROP PASS on RTL, proc form, synthesized and final netlists | `make xprop-sim` |
 | Timing models and SDCs against the flat block | within 20 ps, none optimistic | views check PASS | `make views` |
@@ -53,10 +53,12 @@ Closed:
 - The hand-off views with their check, the pin order and the integration notes.
 
 Open:
-- The release run of 06a2d4d, and with it the sign-off verdict, the compliance report and the
-  reserved-track DRC of 1.2. Release 1.2 is not yet signed off.
-- The bounded equivalence of the changed units with 1.1 (`tests/equiv/`) has not given a result
-  for `replay_ring` and `replay_ctrl`.
+- The bounded equivalence of the changed units with 1.1 was set up (`tests/equiv/`, not yet in
+  the repository) but gave no result for `replay_ring` and `replay_ctrl` in the time available.
+  `csr` and `output_merge` passed for 12 cycles after reset on an earlier state of the RTL. The
+  changed units are covered by the unit benches, the power bench, the locked bench and the
+  sign-off's own equivalence of RTL and netlists.
+- `signoff run --release` was not run on the release run's results.
 
 The known weaknesses of the design and its checks are listed in the integration notes
 (doc/integration.rst, section Known weaknesses). Release 1.1 is rebuilt from tag v1.1, whose
