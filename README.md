@@ -89,7 +89,7 @@ The specification is in `doc/`: `plan.rst` (design, clocking and power, floorpla
 
 ## Release notes
 
-1.2 (tag v1.2)
+1.2 (tag v1.2, commit 06a2d4d)
 - Workload power 63.96 mW, from 74.66 mW in 1.1: clock gates on the replay ring's capture
   registers, bank registers and bank mux register, on each CSR counter and the configuration
   registers, and on the replay controller's state (47 gates, 26 in 1.1), and a clock tree of
