@@ -41,6 +41,7 @@ signoff-mfec: gds scan-sim xprop-sim views pin-check
 	$(MAKE) --no-print-directory abstract-check
 	signoff run signoff/mfec.toml -j 8
 	$(MAKE) reserved-drc compliance power-breakdown
+	$(MAKE) --no-print-directory -j 3 equiv equiv-controls
 
 include flow/checks/compliance.mk
 include flow/checks/reserved_drc.mk
@@ -48,6 +49,7 @@ include flow/checks/exception_count.mk
 include flow/views.mk
 include tests/mutants/mutants.mk
 include tests/faults/faults.mk
+include tests/equiv/equiv.mk
 
 # PIN ORDER
 .PHONY: pin-order
