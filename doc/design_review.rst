@@ -240,7 +240,7 @@ Metal5 marker and no violation.
      - ``read_access[b]`` is the read flag registered at the edge at which the macro samples the
        read, so it is high in P7, when the data stand at ``A_DOUT``.
      - Unit bench ``replay_ring_tb`` (capture clock only in the cycle after a read), bench runs
-       with replays (nak_latency, window, mixed), bounded equivalence of ``replay_ring`` with
+       with replays (nak_latency, window, mixed), equivalence of ``replay_ring`` with
        release 1.1
    * - P2
      - The expected savings added up to 11.2 mW with three errors that cancelled. The bank

@@ -614,9 +614,15 @@ These stand in release 1.2. Each was found by a run, a check or a review and is 
   two markers left, which the routed repair then cleared. ``repair_antennas`` after an incremental
   global route in one session crashes the tool, so antennas are repaired in a session of their
   own.
-- The bounded equivalence of each changed unit with release 1.1 holds for the depth given in
-  ``tests/equiv/equiv.mk`` only. ``replay_ctrl`` is checked with one quiet frame in place of
-  twenty.
+- The equivalence of ``replay_ring``, ``csr`` and ``replay_ctrl`` with their 1.1 sources
+  (``make equiv``) holds in functional mode, with ``scan_en`` low, with registers that have no
+  reset starting equal in both versions, and with each clock gate taken as an enable; the gate's
+  latch is left to the sign-off's clock-gating checks. The top is not compared: its change is the
+  wiring of ``scan_en`` to two unit ports, and the miter supports one clock only.
+- At the release bars, where only the locked top-level bench counts, mutant 6 of the sign-off's
+  draw survives: bit 5 of the saturation constant in the FRAMES_REPLAY counter's compare. The
+  locked bench never counts that counter near 16'hFFFF. The power bench presets it to 16'hFFDA
+  and kills the mutant in the full run.
 - After a scan shift without a reset, ``read_word`` in ``replay_ring`` can hold a nonzero value
   until the next replay word. ``output_merge`` reads it only in replay slots. Raising ``scan_en``
   drops a ring read already in flight, since the strobes are blocked in shift.

@@ -317,3 +317,33 @@ timed. Each row's record is the file named.
      - 0
      - 653,930 um2, 34,534 placed cells
      - 2026-12-23-release-1.2-run.rst
+   * - Release 1.2 repeated on a new machine (clean ``make signoff``, 3,354 s)
+     - 0a6345c
+     - ``mfec`` signed off: 63.96 mW, figures equal to 06a2d4d's
+     - +0.476 (shift)
+     - 0
+     - +0.031 (fast)
+     - 
+     - 0
+     - 653,930 um2, 34,534 placed cells
+     - 2026-12-24-release-1.2-repeat-and-release-bars.rst
+   * - Release bars (``signoff run --release`` on the repeat's results, 382 s)
+     - 0a6345c
+     - ``mfec`` signed off at the release bars: mutants 28 of 30 by the locked bench
+     - +0.476 (shift)
+     - 0
+     - +0.031 (fast)
+     - 
+     - 0
+     - 653,930 um2
+     - 2026-12-24-release-1.2-repeat-and-release-bars.rst
+   * - Equivalence of the changed units with 1.1 (``make equiv equiv-controls``, 411 s)
+     - f4f5299
+     - RTL: three units proved equal to 1.1, three controls differ
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-equivalence-1.1-1.2.rst

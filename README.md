@@ -51,14 +51,19 @@ Closed:
 - The full sign-off and the project's own checks, each seen to fail on a planted fault
   (`make check-faults`).
 - The hand-off views with their check, the pin order and the integration notes.
+- The equivalence of the three units that changed for 1.2 (`replay_ring`, `csr`,
+  `replay_ctrl`) with their 1.1 sources, clock gates modelled as enables: bounded from reset over
+  each unit's depth and proved for every reachable state in SymbiYosys, each with a control that
+  must differ (`make equiv equiv-controls`, runs/2026-12-24-equivalence-1.1-1.2.rst).
+- `signoff run --release` on the results of a clean `make signoff` of 0a6345c, whose figures
+  equal those of the release run: `SIGNOFF PASS`, mutants 28 of 30 by the locked bench alone
+  (runs/2026-12-24-release-1.2-repeat-and-release-bars.rst).
 
 Open:
-- The bounded equivalence of the changed units with 1.1 was set up (`tests/equiv/`, not yet in
-  the repository) but gave no result for `replay_ring` and `replay_ctrl` in the time available.
-  `csr` and `output_merge` passed for 12 cycles after reset on an earlier state of the RTL. The
-  changed units are covered by the unit benches, the power bench, the locked bench and the
-  sign-off's own equivalence of RTL and netlists.
-- `signoff run --release` was not run on the release run's results.
+- The top, `mfec`, is not compared with 1.1 formally: its change is the wiring of `scan_en` to
+  two unit ports, and the miter supports one clock only.
+- At the release bars, the saturation compare of the FRAMES_REPLAY counter (mutant 6) survives
+  the locked bench; the power bench kills it in the full run.
 
 The known weaknesses of the design and its checks are listed in the integration notes
 (doc/integration.rst, section Known weaknesses). Release 1.1 is rebuilt from tag v1.1, whose
@@ -76,7 +81,8 @@ Yices, rumur (for `make model`) and the sign-off command `signoff`, with the IHP
 | `.ci/run` | The CI test: `make ci` |
 | `make ci` | Model tests, unit benches, sign-off lock, design, bench, coverage and mutants, the flow through placement with its checks, and the early sign-off run |
 | `make` | The flow from RTL to GDS in `build/flow/` (about 25 minutes at 8 threads) |
-| `make signoff` | The flow to GDS, scan shift and reset simulations, views, pin and abstract checks, the full sign-off, the reserved-track DRC, the compliance report and the power breakdown (about an hour) |
+| `make signoff` | The flow to GDS, scan shift and reset simulations, views, pin and abstract checks, the full sign-off, the reserved-track DRC, the compliance report, the power breakdown and the equivalence checks (about an hour) |
+| `make equiv` | The units changed since 1.1 against their 1.1 sources in SymbiYosys; `make equiv-controls` plants a narrowed gate enable in each, which must differ |
 | `make power-breakdown` | Workload power by group, unit, register, clock branch and buffer, from a sign-off run |
 | `make views` | The hand-off views and their check |
 | `make check-faults` | Each project check on a planted fault and on a clean copy |
