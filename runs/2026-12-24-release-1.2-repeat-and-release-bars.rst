@@ -42,3 +42,9 @@ saturation compare of the FRAMES_REPLAY counter; the power bench, which presets 
 to 16'hFFDA, kills it in the full run, but the locked bench cannot be changed, so it survives
 here and is listed in the integration notes. The release run's DRC leaves out the kit's extra
 rules, which the full run above did run and pass; neither checks density.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 2b79062 (the equivalence harness and these records), with an
+empty ``HOME`` and only the tool paths in the environment, passed in 359 s.
