@@ -40,12 +40,15 @@ signoff:
 signoff-mfec: gds scan-sim xprop-sim views pin-check
 	$(MAKE) --no-print-directory abstract-check
 	signoff run signoff/mfec.toml -j 8
-	$(MAKE) reserved-drc compliance power-breakdown
+	$(MAKE) reserved-drc compliance power-breakdown bound-check rate150-check
 	$(MAKE) --no-print-directory -j 3 equiv equiv-controls
 
 include flow/checks/compliance.mk
 include flow/checks/reserved_drc.mk
 include flow/checks/exception_count.mk
+include flow/checks/bound_check.mk
+include tests/rate150/rate150.mk
+include tests/rate150/faults.mk
 include flow/views.mk
 include tests/mutants/mutants.mk
 include tests/faults/faults.mk

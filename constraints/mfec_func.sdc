@@ -15,7 +15,21 @@ set_clock_uncertainty -hold 0.05 [get_clocks bc_clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
+# PORT BUDGETS
+# The 6.4 GBd rate's budgets in ns, from the mean clock arrival at the port registers
+set ingress_budget 3.0
+set video_budget 3.75
+set phy_budget 2.7
+set register_port_budget 3.75
+set back_channel_budget 12.0
 source [file join [file dirname [info script]] mfec_ports.sdc]
+
+# RESET AND CROSSING BOUNDS
+# One clk period: a reset edge reaches its synchronizer, and a Gray pointer bit its first
+# synchronizer stage, within one cycle of the receiving clock.
+set reset_bound 7.5
+set crossing_bound 7.5
+source [file join [file dirname [info script]] mfec_bounds.sdc]
 
 # SCAN PORTS
 # The scan ports keep the half-period budgets on their chain's clock that shift mode gives them.

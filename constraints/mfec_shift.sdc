@@ -15,7 +15,23 @@ set_clock_uncertainty -hold 0.05 [get_clocks bc_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# PORT BUDGETS
+# The functional ports keep the 6.4 GBd budgets during shift.
+set ingress_budget 3.0
+set video_budget 3.75
+set phy_budget 2.7
+set register_port_budget 3.75
+set back_channel_budget 12.0
 source [file join [file dirname [info script]] mfec_ports.sdc]
+
+# RESET AND CROSSING BOUNDS
+# The tester changes the reset pins with the chain inputs, 10 ns after an edge, and the test mode
+# takes them past the synchronizers to every clear, so each clear must see the edge, with its
+# recovery time, within the 30 ns left before the next edge. No chain crosses between the two
+# clocks, which both shift at 40 ns, so the crossings are bounded to one shift period.
+set reset_bound 30.0
+set crossing_bound 40.0
+source [file join [file dirname [info script]] mfec_bounds.sdc]
 
 # SCAN PORTS
 # The tester drives and strobes the chains a quarter of the 40 ns shift period away from the

@@ -27,7 +27,7 @@ Ports
      - 1
      -
      -
-     - Main clock, 7.5 ns (133.33 MHz)
+     - Main clock, 7.5 ns (133.33 MHz) at 6.4 GBd, 6.667 ns (150 MHz) at 7.2 GBd
      - must run
    * - ``rst_n``
      - in
@@ -174,6 +174,41 @@ Budgets are external delays, counted from the mean clock arrival at the port reg
 as the minimum. An input may change up to its budget after the clock edge, and an output must be
 stable its budget before the next edge. Every input is registered in the first flop that it
 reaches and every output comes straight from a flop.
+
+The PAM4 link runs at 6.4 GBd or at 7.2 GBd, and the PHY takes one 96-bit word a ``clk`` cycle at
+either rate. The Budget column above gives the 6.4 GBd figures. At 7.2 GBd every ``clk`` port keeps
+its share of the period, because the logic on the far side of each port runs at the same rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Share of the period
+     - 6.4 GBd, ``clk`` 7.5 ns
+     - 7.2 GBd, ``clk`` 6.667 ns
+   * - ``in_valid``, ``in_data``, ``in_ready``
+     - 40%
+     - 3.0 ns
+     - 2.667 ns
+   * - ``vbus_in``, ``vbus_out``
+     - 50%
+     - 3.75 ns
+     - 3.333 ns
+   * - ``phy_data``, ``phy_sof``
+     - 36%
+     - 2.7 ns
+     - 2.4 ns
+   * - ``reg_addr``, ``reg_rdata``
+     - 50%
+     - 3.75 ns
+     - 3.333 ns
+   * - ``bc_valid``, ``bc_last``, ``bc_data`` (on ``bc_clk``, 26.667 ns at both rates)
+     -
+     - 12.0 ns
+     - 12.0 ns
+
+The function, the cycle counts and the latencies below are the same at both rates.
 
 Management read port
 --------------------

@@ -36,6 +36,19 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.0, 0.8]
 
+# CLOCKS, FUNCTIONAL MODE AT 150 MHZ (7.2 GBD LINK)
+[[timing.clock]]
+name = ["clk"]
+modes = ["func150"]
+period_ns = 6.667                  # 150 MHz PHY word clock
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["bc_clk"]
+modes = ["func150"]
+period_ns = 26.667                 # back channel unchanged
+uncertainty_ns = [0.0, 0.8]
+
 # PORT BUDGETS, FUNCTIONAL MODE
 [[timing.port]]
 name = ["in_valid", "in_data", "in_ready"]     # ingress, north
@@ -61,6 +74,33 @@ output_ns = [0.0, 2.7]
 [[timing.port]]
 name = ["bc_valid", "bc_last", "bc_data"]      # back channel, south, on bc_clk
 modes = ["func"]
+input_ns = [0.0, 12.0]
+
+# PORT BUDGETS, FUNCTIONAL MODE AT 150 MHZ: THE SAME SHARE OF THE PERIOD
+[[timing.port]]
+name = ["in_valid", "in_data", "in_ready"]     # ingress, north: 40%
+modes = ["func150"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["vbus_in"]                              # video bus in, west: 50%
+modes = ["func150"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["vbus_out"]                             # video bus out, east: 50%
+modes = ["func150"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["phy_data", "phy_sof"]                  # PHY, south: 36%
+modes = ["func150"]
+output_pct = [0.0, 36.0]
+
+[[timing.port]]
+name = ["bc_valid", "bc_last", "bc_data"]      # back channel, south, on bc_clk
+modes = ["func150"]
 input_ns = [0.0, 12.0]
 
 # THROUGHPUT AND FIXED LATENCIES

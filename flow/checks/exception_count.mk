@@ -6,7 +6,7 @@
 
 EXCEPTION_DB ?= $(FLOW_RESULTS)/6_final.odb
 EXCEPTION_SPEF ?= $(FLOW_RESULTS)/6_final.spef
-EXCEPTION_MODES ?= func=constraints/mfec_func.sdc shift=constraints/mfec_shift.sdc
+EXCEPTION_MODES ?= func=constraints/mfec_func.sdc shift=constraints/mfec_shift.sdc func150=constraints/mfec_func150.sdc
 EXCEPTION_DIR ?= $(FLOW_REPORTS)/exception_count
 EXCEPTION_REPORT ?= $(FLOW_REPORTS)/exception_count.txt
 EXCEPTION_THREADS := 4

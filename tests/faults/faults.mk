@@ -53,7 +53,7 @@ endef
 faults-plant:
 	tests/faults/plant_faults.sh $(FLOW_DIR) $(FAULTS_DIR) $(VIEWS_DIR)
 
-check-faults: faults-plant
+check-faults: faults-plant rate150-faults-plant
 	@rm -f $(FAULTS_SUMMARY)
 
 # Clean copy
@@ -67,6 +67,8 @@ check-faults: faults-plant
 	$(call faults_pass,clean,xprop-sim,final: XPROP PASS,XPROP_RUNS=final)
 	$(call faults_pass,clean,pin-check,pin check: PASS)
 	$(call faults_pass,clean,reserved-drc,reserved drc: PASS)
+	$(call faults_pass,clean,bound-check,bound check: PASS)
+	$(call faults_pass,rate150_clean,rate150-check,rate150 check: PASS,RATE150_RUN=$(FAULTS_DIR)/rate150_clean)
 	$(call faults_pass,views_clean,views-check,views check: PASS,VIEWS_DIR=$(FAULTS_DIR)/views_clean/views)
 	$(call faults_pass,views_clean,abstract-check,abstract check: PASS,VIEWS_DIR=$(FAULTS_DIR)/views_clean/views)
 
@@ -94,6 +96,9 @@ check-faults: faults-plant
 	$(call faults_fail,views_gds_topmetal2,views-check,VIEWS_DIR=$(FAULTS_DIR)/views_gds_topmetal2/views VIEWS_CHECK_PARTS=gds)
 	$(call faults_fail,views_sdc_budget,views-check,VIEWS_DIR=$(FAULTS_DIR)/views_sdc_budget/views VIEWS_CHECK_PARTS=sdc)
 	$(call faults_fail,views_model_early,views-check,VIEWS_DIR=$(FAULTS_DIR)/views_model_early/views VIEWS_CHECK_PARTS=models)
+	$(call faults_fail,bound_func150,bound-check,BOUND_DB=$(FAULTS_DIR)/clean/results/6_final.odb \
+	  BOUND_SDC=$(FAULTS_DIR)/bound_func150/constraints/mfec_func150.sdc)
+	$(rate150_faults)
 
 # Verdict
 	@misses=$$(grep -c MISS $(FAULTS_SUMMARY)); cases=$$(wc -l < $(FAULTS_SUMMARY)); \

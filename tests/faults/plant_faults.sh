@@ -165,4 +165,15 @@ rm "$lib"
 python3 "$here/plant_model.py" --lib "$views_dir/mfec_func_slow_early.lib" --pin "phy_data[0]" --later-ps 5 \
   --label "func slow" --out "$lib" --expect "$faults_dir/views_model_early/expect.txt"
 
+# CONSTRAINT FAULTS
+# The 150 MHz mode keeps the 133.33 MHz reset bound of 7.5 ns
+prepare bound_func150
+mkdir -p "$faults_dir/bound_func150/constraints"
+cp "$repository"/constraints/*.sdc "$faults_dir/bound_func150/constraints/"
+sed -i 's/^set reset_bound .*/set reset_bound 7.5/' "$faults_dir/bound_func150/constraints/mfec_func150.sdc"
+grep -q '^set reset_bound 7.5$' "$faults_dir/bound_func150/constraints/mfec_func150.sdc" \
+  || fail "bound_func150: no reset bound to plant in mfec_func150.sdc"
+printf '%s\n' "7.500 ns  OVER the period" "bound check: FAIL, 1 bounds over the clk period" > "$faults_dir/bound_func150/expect.txt"
+echo "planted a reset bound of 7.5 ns in $faults_dir/bound_func150/constraints/mfec_func150.sdc"
+
 echo "plant faults: done in $faults_dir"
