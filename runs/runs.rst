@@ -347,3 +347,13 @@ timed. Each row's record is the file named.
      - 
      - 
      - 2026-12-24-equivalence-1.1-1.2.rst
+   * - Trial of release 1.2 at 150 MHz (``signoff run --only timing``, ``func150`` constraints)
+     - 06a2d4d timed with 1dd0da7
+     - routed, timed in three modes
+     - -0.321 (``func150``); +0.512 (``func``)
+     - -4.217 (33 endpoints)
+     - +0.031 (fast)
+     - 
+     - 
+     - 653,930 um2
+     - 2026-12-24-trial-150mhz.rst
