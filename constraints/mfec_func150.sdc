@@ -45,8 +45,9 @@ set_input_delay {*}$clk_outside -max [expr {$clk_period / 2}] $scan_clk_ins
 set_input_delay {*}$clk_outside -min 0.0 $scan_clk_ins
 set_output_delay {*}$clk_outside -max [expr {$clk_period / 2}] $scan_clk_outs
 set_output_delay {*}$clk_outside -min 0.0 $scan_clk_outs
-set_input_delay {*}$bc_outside -max 13.33 [get_ports {scan_in[7]}]
+set bc_period [get_property [get_clocks bc_clk] period]
+set_input_delay {*}$bc_outside -max [expr {$bc_period / 2}] [get_ports {scan_in[7]}]
 set_input_delay {*}$bc_outside -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$bc_outside -max 13.33 [get_ports {scan_out[7]}]
+set_output_delay {*}$bc_outside -max [expr {$bc_period / 2}] [get_ports {scan_out[7]}]
 set_output_delay {*}$bc_outside -min 0.0 [get_ports {scan_out[7]}]
 set_false_path -to [get_ports {scan_out[*]}]

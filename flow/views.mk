@@ -22,17 +22,23 @@ export VIEWS_DIR VIEWS_DB VIEWS_SPEF
 # far more.
 VIEWS_TOLERANCE_PS := 20
 
-VIEWS_MODES := func shift
+VIEWS_MODES := func shift func150
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_LIBERTY := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
   $(VIEWS_DIR)/mfec_$(mode)_$(corner)_early.lib $(VIEWS_DIR)/mfec_$(mode)_$(corner)_late.lib))
 VIEWS_NETLISTS := $(VIEWS_DIR)/mfec.v $(VIEWS_DIR)/mfec_physical.v $(VIEWS_DIR)/mfec_lvs.v
 VIEWS_FILES := $(VIEWS_DIR)/mfec.gds $(VIEWS_DIR)/mfec.lef $(VIEWS_DIR)/mfec.spef $(VIEWS_NETLISTS) $(VIEWS_LIBERTY) \
-  $(VIEWS_DIR)/mfec_func.sdc $(VIEWS_DIR)/mfec_shift.sdc
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/mfec_$(mode).sdc)
+
+# Each mode's SDC sources the shared files (ports, bounds), so it depends on every constraint
+# file that is no mode's own
+VIEWS_MODE_SDC := $(foreach mode,$(VIEWS_MODES),constraints/mfec_$(mode).sdc)
+VIEWS_SHARED_SDC := $(filter-out $(VIEWS_MODE_SDC),$(wildcard constraints/*.sdc))
 
 # The shift model leaves the scan enable and the test mode free, so that it times them
 VIEWS_FREE_func :=
 VIEWS_FREE_shift := scan_en scan_mode
+VIEWS_FREE_func150 :=
 
 define views_step
 @mkdir -p $(VIEWS_LOGS)
@@ -71,7 +77,7 @@ $(VIEWS_DIR)/mfec.lef: $(VIEWS_WORK)/mfec_full.lef $(VIEWS_GDS) flow/views/write
 # The delivered SDCs name one register for every corner instead, chosen from these tables.
 define views_clock_rules
 $(VIEWS_STAMPS)/clock_$(1)_$(2).md5: flow/views/clock_reference.tcl $(VIEWS_SCRIPTS) constraints/mfec_$(1).sdc \
-  constraints/mfec_ports.sdc $(VIEWS_DB) $(VIEWS_SPEF) FORCE
+  $(VIEWS_SHARED_SDC) $(VIEWS_DB) $(VIEWS_SPEF) FORCE
 	$$(flow_stamp)
 
 $(VIEWS_WORK)/clock_$(1)_$(2).txt: $(VIEWS_STAMPS)/clock_$(1)_$(2).md5
@@ -81,12 +87,12 @@ $(VIEWS_WORK)/clock_$(1)_$(2).txt: $(VIEWS_STAMPS)/clock_$(1)_$(2).md5
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_clock_rules,$(mode),$(corner)))))
 
-$(VIEWS_DIR)/mfec_%.sdc: constraints/mfec_%.sdc constraints/mfec_ports.sdc flow/views/write_sdc.py \
+$(VIEWS_DIR)/mfec_%.sdc: constraints/mfec_%.sdc $(VIEWS_SHARED_SDC) flow/views/write_sdc.py \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/clock_%_$(corner).txt)
 	@mkdir -p $(@D)
 	python3 flow/views/write_sdc.py --sdc $< --out $@ --reference $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/clock_$*_$(corner).txt)
 
-$(VIEWS_WORK)/mfec_%_model.sdc: constraints/mfec_%.sdc constraints/mfec_ports.sdc flow/views/write_sdc.py
+$(VIEWS_WORK)/mfec_%_model.sdc: constraints/mfec_%.sdc $(VIEWS_SHARED_SDC) flow/views/write_sdc.py
 	@mkdir -p $(@D)
 	python3 flow/views/write_sdc.py --sdc $< --out $@ --undriven $(if $(VIEWS_FREE_$*),--free $(VIEWS_FREE_$*))
 
@@ -136,8 +142,7 @@ views_space := $(views_empty) $(views_empty)
 
 VIEWS_CHECK_INPUTS := $(VIEWS_FILES) flow/views/check_views.py flow/views/check_gds.py flow/views/flat_ports.tcl \
   flow/views/macro_ports.tcl flow/views/port_slacks.tcl flow/views/write_sdc.py $(VIEWS_SCRIPTS) $(VIEWS_DB) \
-  $(FLOW_RULES)/reserved.tcl $(FLOW_RULES)/layers.tcl constraints/mfec_func.sdc constraints/mfec_shift.sdc \
-  constraints/mfec_ports.sdc
+  $(FLOW_RULES)/reserved.tcl $(FLOW_RULES)/layers.tcl $(VIEWS_MODE_SDC) $(VIEWS_SHARED_SDC)
 
 $(VIEWS_DIR)/views_check.txt: $(VIEWS_CHECK_INPUTS)
 	$(views_check)

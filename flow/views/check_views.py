@@ -1,4 +1,5 @@
 import argparse
+import collections
 import concurrent.futures
 import os
 import re
@@ -435,7 +436,7 @@ def read_slacks(path):
     return table
 
 
-def compare_slacks(report, label, signoff, delivered, tolerance):
+def compare_slacks(report, label, signoff, delivered, tolerance, same_constraints):
     """Port slacks with the sign-off's SDC against those with the delivered one."""
     problems, worst = [], {}
     for port in sorted(set(signoff) | set(delivered)):
@@ -459,9 +460,43 @@ def compare_slacks(report, label, signoff, delivered, tolerance):
             report(f"sdc {label}: {kind} slack largest difference {worst[kind][0] * 1000:+6.1f} ps at {worst[kind][1]}")
     for text in problems[:5]:
         report(f"sdc {label}: {text}")
-    passed = not problems and len(worst) == 2
+    passed = not problems and len(worst) == 2 and same_constraints
     report(f"sdc {label}: {'PASS' if passed else 'FAIL'} ({len(signoff)} ports, {len(problems)} differences beyond "
-           f"{tolerance * 1000:.0f} ps)")
+           f"{tolerance * 1000:.0f} ps, constraints as read {'equal' if same_constraints else 'differ'})")
+    return passed
+
+
+def read_constraints(path):
+    """The commands of a write_sdc file, with continued lines joined and every reference pin
+    named alike, since the sign-off picks one at each corner and the delivered SDC one for all."""
+    commands, pending = [], ""
+    for line in Path(path).read_text().splitlines():
+        if not pending and (not line.strip() or line.lstrip().startswith("#")):
+            continue
+        pending += line.strip()
+        if pending.endswith("\\"):
+            pending = pending[:-1] + " "
+            continue
+        commands.append(re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]", "-reference_pin REGISTER", " ".join(pending.split())))
+        pending = ""
+    if pending or not commands:
+        raise CheckError(f"{path}: no constraints, or a continued line without end")
+    return collections.Counter(commands)
+
+
+def compare_constraints(report, label, signoff, delivered):
+    """The constraints as the timer holds them after reading each form."""
+    ours, theirs = signoff - delivered, delivered - signoff
+    counts = collections.Counter()
+    for command, count in signoff.items():
+        counts[command.split()[0]] += count
+    for form, commands in (("sign-off's", ours), ("delivered", theirs)):
+        for command in sorted(commands)[:5]:
+            report(f"sdc {label}: only in the {form} form: {command if len(command) <= 160 else command[:160] + ' ...'}")
+    passed = not ours and not theirs
+    report(f"sdc {label}: constraints as read {'equal' if passed else 'DIFFER'} ({sum(signoff.values())} commands: "
+           f"{', '.join(f'{count} {name}' for name, count in sorted(counts.items()))}; "
+           f"{sum(ours.values())} only in the sign-off's form, {sum(theirs.values())} only in the delivered)")
     return passed
 
 
@@ -499,7 +534,8 @@ def main():
     for entry in args.free:
         mode, _, ports = entry.partition(":")
         free[mode] = [port for port in ports.split(",") if port]
-    openroad = ["openroad", "-no_init", "-threads", str(args.threads), "-exit"]
+    # Sessions run side by side with one thread each, so that the check keeps to its thread count
+    openroad = ["openroad", "-no_init", "-threads", "1", "-exit"]
     spef = views / "mfec.spef"
     passed = True
     try:
@@ -519,18 +555,24 @@ def main():
         jobs = []
         # DELIVERED CONSTRAINTS
         # Each port's slack with the block's own SDC, as the sign-off reads it, and with the
-        # delivered SDC in a bare timer with the delivered netlist and SPEF
+        # delivered SDC in a bare timer with the delivered netlist and SPEF. The constraints that
+        # each session holds must be the same, reference registers aside, so that the bounds
+        # inside the block count as well as the budgets at its ports.
         def sdc_job(mode, corner):
             env = dict(os.environ, VIEWS_DIR=str(views), VIEWS_DB=args.db, VIEWS_SPEF=str(spef), VIEWS_CORNER=corner)
-            tables = {}
+            tables, constraints = {}, {}
             for form, command, sdc in (("signoff", openroad, HERE.parents[1] / "constraints" / f"mfec_{mode}.sdc"),
                                        ("delivered", ["sta", "-no_init", "-exit"], views / f"mfec_{mode}.sdc")):
                 table = check_dir / f"slacks_{form}_{mode}_{corner}.txt"
+                written = check_dir / f"constraints_{form}_{mode}_{corner}.sdc"
                 text = run(check_dir / f"slacks_{form}_{mode}_{corner}.log", command + [str(HERE / "port_slacks.tcl")],
                            dict(env, VIEWS_FORM=form, VIEWS_SDC=str(sdc), VIEWS_TABLE=str(table),
-                                VIEWS_NETLIST=str(views / "mfec_physical.v")))
+                                VIEWS_CONSTRAINTS=str(written), VIEWS_NETLIST=str(views / "mfec_physical.v")))
                 tables[form] = read_slacks(table)
-            return compare_slacks(report, f"{mode} {corner}", tables["signoff"], tables["delivered"], tolerance)
+                constraints[form] = read_constraints(written)
+            label = f"{mode} {corner}"
+            same = compare_constraints(report, label, constraints["signoff"], constraints["delivered"])
+            return compare_slacks(report, label, tables["signoff"], tables["delivered"], tolerance, same)
 
         # TIMING MODELS
         # The flat block is timed from a fresh copy of the mode's model SDC with its pins undriven,
@@ -575,7 +617,7 @@ def main():
                 run(check_dir / f"write_sdc_{mode}.log", command, os.environ)
                 write_top_sdc(ports, check_dir, mode, flat_sdc)
             jobs += [(model_job, mode, corner) for mode in args.modes for corner in args.corners]
-        with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.threads)) as pool:
             futures = [pool.submit(job, mode, corner) for job, mode, corner in jobs]
             for future in futures:
                 try:

@@ -43,3 +43,6 @@ foreach port [concat [get_ports [all_inputs]] [get_ports [all_outputs]]] {
 }
 close $out
 puts "slacks $form $corner: $count ports from [file tail $::env(VIEWS_SDC)]"
+
+# CONSTRAINTS AS READ
+write_sdc -no_timestamp -digits 6 $::env(VIEWS_CONSTRAINTS)

@@ -19,6 +19,11 @@ proc load_block {corner sdc {spef_first 0}} {
   foreach file [dict get $views_liberty $corner] {
     read_liberty $file
   }
+  # With a second corner loaded, the fast figures take the slow clock tree
+  set libraries [get_libs *]
+  if {[llength [sta::scenes]] != 1 || [llength $libraries] != [llength [dict get $views_liberty $corner]]} {
+    error "expected the $corner corner alone, found [llength [sta::scenes]] scenes and the libraries [lmap library $libraries {get_name $library}]"
+  }
   read_db $::env(VIEWS_DB)
   set ::clock_tree_built 1
   if {$spef_first} {

@@ -1,4 +1,5 @@
 import argparse
+import ast
 import re
 import sys
 from pathlib import Path
@@ -8,6 +9,11 @@ HELPER = re.compile(r"^\s*source\s+\S+/sdc\.tcl\s*$")
 REFERENCE = re.compile(r"^(\s*)set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 CLOCK_LINE = re.compile(r"^\s*(create_clock|set_clock_uncertainty)\s")
 SIGN_OFF_ONLY = ("at_mean_arrival", "mean_clock_arrival", "clock_arrival::", "clock_tree_built")
+SETTING = re.compile(r"^\s*set\s+(\w+)\s+(.*?)\s*$")
+NUMBER = re.compile(r"(?:0|[1-9]\d*)(?:\.\d*)?(?:[eE][-+]?\d+)?|\.\d+(?:[eE][-+]?\d+)?")
+PERIOD_QUERY = re.compile(r"\[get_property\s+\[get_clocks\s+\{?(\w+)\}?\]\s+period\]")
+CLOCK = re.compile(r"^\s*create_clock\s+-name\s+(\w+)\s+-period\s+(\S+)\s")
+VARIABLE = re.compile(r"\$(?:\{(\w+)\}|(\w+))")
 
 
 def fail(message):
@@ -22,15 +28,153 @@ def expand(path, seen=()):
     if path.resolve() in seen:
         fail(f"{path} sources itself")
     lines = []
-    for line in path.read_text().splitlines():
+    for number, line in enumerate(path.read_text().splitlines(), 1):
         match = SOURCE.match(line)
         if match:
             lines.append(f"# {match.group(1)}")
             lines += expand(path.parent / match.group(1), seen + (path.resolve(),))
             lines.append(f"# end of {match.group(1)}")
+        elif re.match(r"\s*source\s", line) and not HELPER.match(line):
+            fail(f"{path}:{number}: cannot follow '{line.strip()}'")
         else:
             lines.append(line)
     return lines
+
+
+# NUMBERS
+# Tcl keeps an integer where both operands are integers, and its division of two integers
+# rounds down.
+def tcl_number(text, where):
+    if not NUMBER.fullmatch(text.removeprefix("-")):
+        fail(f"{where}: '{text}' is no decimal number")
+    return float(text) if any(mark in text for mark in ".eE") else int(text)
+
+
+def evaluate(expression, numbers, where):
+    """The value of a Tcl expr of numbers and numeric variables with + - * / and parentheses."""
+    def variable(match):
+        name = match.group(1) or match.group(2)
+        if name not in numbers:
+            fail(f"{where}: ${name} in '{expression}' is no number set earlier")
+        return f"({numbers[name][1]})"
+
+    text = VARIABLE.sub(variable, expression)
+    try:
+        tree = ast.parse(text.strip(), mode="eval")
+    except SyntaxError:
+        fail(f"{where}: cannot read the expression '{expression}'")
+
+    def value(node):
+        if isinstance(node, ast.Constant) and type(node.value) in (int, float):
+            return tcl_number(ast.get_source_segment(text.strip(), node), where)
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, (ast.UAdd, ast.USub)):
+            operand = value(node.operand)
+            return operand if isinstance(node.op, ast.UAdd) else -operand
+        if isinstance(node, ast.BinOp) and isinstance(node.op, (ast.Add, ast.Sub, ast.Mult, ast.Div)):
+            left, right = value(node.left), value(node.right)
+            if isinstance(node.op, ast.Add):
+                return left + right
+            if isinstance(node.op, ast.Sub):
+                return left - right
+            if isinstance(node.op, ast.Mult):
+                return left * right
+            if right == 0:
+                fail(f"{where}: division by zero in '{expression}'")
+            return left // right if isinstance(left, int) and isinstance(right, int) else left / right
+        fail(f"{where}: only + - * / of numbers is resolved, not '{expression}'")
+
+    return value(tree.body)
+
+
+def written(value):
+    """A value as the SDC gives it: nine significant digits, with a point if it is a real number."""
+    if isinstance(value, int):
+        return str(value)
+    text = f"{value:.9g}"
+    return text if any(mark in text for mark in ".eEn") else text + ".0"
+
+
+def bracketed(text, start):
+    """The index just past the bracket that closes the one at start."""
+    depth = 0
+    for index in range(start, len(text)):
+        depth += {"[": 1, "]": -1}.get(text[index], 0)
+        if depth == 0:
+            return index + 1
+    fail(f"unbalanced brackets in '{text}'")
+
+
+def variables(line):
+    """(name, start, end, whether in braces) of each $name in a line. Tcl replaces only those
+    outside braces; a pin name may hold a '$' in braces."""
+    found, depth, index = [], 0, 0
+    while index < len(line):
+        if line.startswith("{*}", index):
+            index += 3
+            continue
+        depth += {"{": 1, "}": -1}.get(line[index], 0)
+        match = VARIABLE.match(line, index) if line[index] == "$" else None
+        if match:
+            found.append((match.group(1) or match.group(2), match.start(), match.end(), depth > 0))
+            index = match.end()
+        else:
+            index += 1
+    return found
+
+
+def substitute(line, numbers, where):
+    """The line with each [expr ...] and each numeric variable outside braces given as a number."""
+    while expression := re.search(r"\[expr\s", line):
+        start = expression.start()
+        end = bracketed(line, start)
+        body = line[start + len("[expr"):end - 1].strip()
+        if body.startswith("{") and body.endswith("}"):
+            body = body[1:-1]
+        line = line[:start] + written(evaluate(body, numbers, where)) + line[end:]
+    for name, start, end, braced in reversed(variables(line)):
+        if name not in numbers:
+            continue
+        if braced:
+            fail(f"{where}: ${name} stands in braces, where Tcl does not replace it")
+        line = line[:start] + numbers[name][1] + line[end:]
+    return line
+
+
+def resolve(lines, source):
+    """The lines with every numeric variable, [expr] and clock period query replaced by its value,
+    as a plain SDC reader needs them. Other variables (object lists, delay options) stay."""
+    periods, numbers, result = {}, {}, []
+    for number, line in enumerate(lines, 1):
+        where = f"{source} (flattened line {number})"
+        if line.lstrip().startswith("#"):
+            result.append(line)
+            continue
+        line = PERIOD_QUERY.sub(lambda match: period_text(periods, match.group(1), where), line)
+        if "get_property" in line:
+            fail(f"{where}: only a clock's period is resolved, not '{line.strip()}'")
+        setting = SETTING.match(line)
+        if setting:
+            name, value = setting.groups()
+            numbers.pop(name, None)
+            value = substitute(value, numbers, where)
+            if NUMBER.fullmatch(value.removeprefix("-")):
+                numbers[name] = (tcl_number(value, where), value)
+                continue
+            line = line[:setting.start(2)] + value
+        else:
+            line = substitute(line, numbers, where)
+        clock = CLOCK.match(line)
+        if clock:
+            periods[clock.group(1)] = tcl_number(clock.group(2), where)
+        result.append(line)
+    return result
+
+
+def period_text(periods, clock, where):
+    """get_property gives a clock's period in ns with six decimals."""
+    if clock not in periods:
+        fail(f"{where}: the period of {clock} is read before its clock is created")
+    return f"{periods[clock]:.6f}"
 
 
 def read_references(paths):
@@ -139,6 +283,18 @@ def main():
                 and (line.lstrip().startswith("source ") or any(name in line for name in SIGN_OFF_ONLY))]
         if left:
             fail(f"{source}: still needs the sign-off's helper: {left[0].strip()}")
+
+        # Budgets and bounds as numbers
+        lines = resolve(lines, source)
+        defined = {match.group(1) for line in lines if (match := SETTING.match(line))}
+        for line in lines:
+            if line.lstrip().startswith("#"):
+                continue
+            if re.search(r"\[\s*(expr|get_property)\s", line):
+                fail(f"{source}: left unresolved: {line.strip()}")
+            unknown = [name for name, _, _, braced in variables(line) if not braced and name not in defined]
+            if unknown:
+                fail(f"{source}: ${unknown[0]} is set nowhere in the flattened SDC: {line.strip()}")
         purpose = "for hand-off, standalone"
     else:
         purpose = "for write_timing_model" if args.undriven else "for the views check"
