@@ -10,7 +10,9 @@ to M4 come from the Murphi models of the replay protocol, which were checked bef
 controller was written. M4 is not a fault but is listed because the registers show it. Rows C1
 to C4 are hazards that timing closure of the routed design found. Rows P1 to P3 come from a
 review of the plan's clocking and power section for release 1.2, which was given only the
-requirements and the plan and came before the RTL and flow changes were built.
+requirements and the plan and came before the RTL and flow changes were built. Rows F1 to F9 come
+from a review of the plan's section on the second link rate (release 1.3), given the
+requirements, the plan and that section before the 1.3 layout was built.
 
 The model runs and the first synthesis named below have been run. The bench runs (named as in
 the top-level test plan) pass on the RTL, and on the synthesized and final netlists in the full
@@ -262,6 +264,77 @@ Metal5 marker and no violation.
      - No credit is taken. Hold from ``A_DOUT`` at the fast corner is timed with the slews as
        built.
      - Sign-off hold at the fast corner
+   * - F1
+     - The sized tree clocks every register 0.44 to 0.61 ns later. Counted from an ideal clock at
+       the pins, the video bus output (3.333 ns at 6.667 ns) would then keep 0.085 ns for clock to
+       output and wire.
+     - High, withdrawn
+     - No change. Budgets count from the mean clock arrival at the port registers, so insertion
+       delay does not spend them. The plan says so, and bounds the port registers' distance from
+       the mean instead (at most 0.35 ns).
+     - Sign-off port budgets and port-register skew in every mode
+   * - F2
+     - The flow repairs to ``func150``, where ``scan_en`` is 0, so the scan hops into branches that
+       the branch delays make later (about 0.3 ns at the fast corner) would never get hold repair.
+     - High, withdrawn
+     - No change. The flow's repair sessions leave ``scan_en`` and ``scan_mode`` free and so time
+       the shift paths too. The plan now says so.
+     - Sign-off hold in ``shift`` at the fast corner
+   * - F3
+     - The spare count did not follow from the floorplan: 14 by 7 tiles of 150 um give 98, of which
+       90 to 98 have rows, not 82. With a group at each tile's centre, a tile with rows but no
+       group leaves registers beyond the 150 um reach, likely the read registers in the channels.
+     - Medium
+     - The plan now gives the count by tile: 90 tiles have rows, and the eight cut by the SRAM
+       stacks reach only into a channel beside another tile's group. 16 groups stand in the
+       channels, none in the mouths. The check measures the reach of every register (147.8 um at
+       worst on a routed test database) and fails beyond 150 um.
+     - ``make spare-check``, which failed on a planted missing group
+   * - F4
+     - The power split left out the hold repair of the paths that the branch delays shorten
+       (hundreds of delay cells, 0.65 to 3.3 mW), took credit for the tree's saving before any
+       workload had measured it, and did not add up (2.69 against "at least 2.7").
+     - Medium
+     - Hold repair has its own line (1.5 mW), the tree's saving is taken as a measurement only,
+       and the margin before it is 0.69 mW.
+     - Release run's ``power`` and ``goals``
+   * - F5
+     - The ``shift`` reset bound of 30 ns was derived but not held by any check. The sign-off's
+       one longest bound is the 40 ns crossing bound, and ``make bound-check`` read only
+       ``func150``.
+     - Low
+     - ``make bound-check`` holds every bound of each of the three modes to that mode's ``clk``
+       period, and the sign-off times each reset path against its mode's bound (recovery).
+     - ``make bound-check``, sign-off recovery slack in ``shift``
+   * - F6
+     - 150 MHz is 6.6667 ns, and the shares of 6.667 ns are 2.6668, 3.3335 and 2.40012 ns, above
+       the 2.667, 3.333 and 2.4 ns of the plan's tables. The benches run at 6.666 ns.
+     - Low
+     - No change to the constraints: the SDC computes each share from the period, and the tables
+       round. The period of 6.667 ns is the specification's. The plan now says why the benches use
+       6.666 ns.
+     - Sign-off ``sdc`` check of the budgets against their shares
+   * - F7
+     - The skew target of 0.55 ns had no room: the estimate before routing was 0.508 ns, and the
+       1.2 tree grew by 0.054 ns from that estimate to the routed figure.
+     - Low
+     - The target is 0.60 ns, and the plan gives the skew that the trial's failing paths lost.
+     - Routed clock report, sign-off ``clock_skew_ns``
+   * - F8
+     - The plan's +1.17 ns for the SRAM read does not follow from the datasheet's 5.32 ns clock to
+       ``A_DOUT``, and the read now relies on the macros' lead over their read registers.
+     - Low
+     - The figure is the timer's, at the macros' own clock slew and load. The lead is part of the
+       read path that the sign-off times at every corner, with hold from ``A_DOUT`` at the fast
+       corner.
+     - Sign-off setup and hold
+   * - F9
+     - A spare flop needs a clock in a metal-only fix, and the leaves are sized to the smallest
+       buffer that meets slew, so hanging a flop and up to 150 um of wire on a nearby leaf could
+       break the slew limit, which no metal-only fix can cure by resizing.
+     - Low
+     - Each group also holds an sg13g2_buf_4 that can drive a new leaf for its flops.
+     - ``make spare-check`` (mix of each group)
 
 Some points needed only clearer wording: A_BM is tied to all ones, the two SRAMs of a bank hold
 bits 47:0 and 95:48, and the bank-mux distance and the encoder fold (at most 41 inputs a parity

@@ -232,6 +232,9 @@ Clocks, resets and modes
    * - ``shift``
      - Scan shift mode
      - ``scan_en`` = 1, ``scan_mode`` = 1, ``clk`` and ``bc_clk`` at 40 ns
+   * - ``func150``
+     - Functional mode at the 7.2 GBd link rate, from release 1.3
+     - ``scan_en`` = 0, ``scan_mode`` = 0, ``clk`` at 6.667 ns, ``bc_clk`` unchanged
 
 Setup is met at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners. The only
 paths between the two clock domains are the FIFO's Gray pointers and the two reset status bits,
@@ -483,6 +486,251 @@ whose 40 to 100 cells add about 0.1 mW, so about 7.9 mW must go.
 The change to sg13g2_buf_4 is margin on top, worth up to 3.5 mW if every leaf can take the
 smaller buffer. It is kept only if the built tree meets the clock slew, the port-register skew
 and the port budgets.
+
+Second link rate
+================
+
+From release 1.3 the same block also serves a 7.2 GBd PAM4 link. The PHY still takes one 96-bit
+word a cycle, so ``clk`` runs at 6.667 ns (150 MHz) at that rate, in mode ``func150``. The
+function, the frame and every cycle count are the same at both rates. The layout is one revision
+closed for all three modes, on the outline, pins and pin order of release 1.2.
+
+Clocks and budgets by mode
+--------------------------
+
+Each ``clk`` port keeps its share of the period, because the logic on the far side of each port
+runs at the same rate as the PHY. The shares come from the 6.4 GBd budgets: 3.0 / 7.5 = 40% for
+the ingress, 3.75 / 7.5 = 50% for the video bus and the management read port, and
+2.7 / 7.5 = 36% for the PHY outputs. The back channel keeps its own clock and budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - ``func``
+     - ``func150``
+     - ``shift``
+   * - ``clk`` period
+     - 7.5 ns
+     - 6.667 ns
+     - 40 ns
+   * - ``bc_clk`` period
+     - 26.667 ns
+     - 26.667 ns
+     - 40 ns
+   * - Uncertainty, setup / hold
+     - 0.25 / 0.05 ns
+     - 0.25 / 0.05 ns
+     - 0.25 / 0.05 ns
+   * - Ingress, in and out
+     - 3.0 ns
+     - 2.667 ns (40%)
+     - 3.0 ns
+   * - Video bus in and out
+     - 3.75 ns
+     - 3.333 ns (50%)
+     - 3.75 ns
+   * - PHY outputs
+     - 2.7 ns
+     - 2.4 ns (36%)
+     - 2.7 ns
+   * - Management read port
+     - 3.75 ns
+     - 3.333 ns (50%)
+     - 3.75 ns
+   * - Back-channel inputs
+     - 12 ns
+     - 12 ns
+     - 12 ns
+   * - Reset bound
+     - 7.5 ns
+     - 6.667 ns
+     - 30 ns
+   * - Crossing bound
+     - 7.5 ns
+     - 6.667 ns
+     - 40 ns
+
+The SDC computes each share from the period, so the budgets are 2.6668, 3.3335 and 2.40012 ns, and
+the tables round them. Budgets count from the mean clock arrival at the port registers, so the
+tree's insertion delay does not spend them. Only a port register's distance from that mean does,
+and the port-register skew target below bounds it.
+
+The reset bound is one ``clk`` period in the functional modes, so that a reset edge reaches its
+synchronizer within a cycle. In ``shift`` the tester moves the reset pins with the chain inputs,
+10 ns after an edge, and ``scan_mode`` takes them past the synchronizers to every clear, so each
+clear must see the edge, with its recovery time, within the 30 ns before the next edge. The
+crossing bound is one period of the faster clock, so that a Gray pointer bit reaches its first
+synchronizer stage within one cycle of the receiving clock. The sign-off holds one longest bound
+over all modes, so ``make bound-check`` holds each bound of each mode to that mode's ``clk``
+period, and the sign-off times every reset path against the bound of its mode.
+
+``func150`` is tighter than ``func`` on every clock, port and bound, so the flow repairs to
+``func150`` and ``func`` and ``shift`` are signed off on the same database. The flow's repair
+sessions leave ``scan_en`` and ``scan_mode`` free, so they also time and repair the scan shift
+paths. Hold does not depend on the period and is met at the fast corner in every mode.
+
+The benches run the 150 MHz mode at 6.666 ns, because their 1 ps precision would round the half
+period of 6.667 ns. The shorter period is the harder side for the latencies that include
+``bc_clk`` time.
+
+At 6.666 ns the NAK latency is 80 / 6.667 = 12.0 cycles for the three back-channel bytes, 3 for
+the synchronizer with its phase, 1 for the FIFO read, 64 for a push just after a decision and 9
+from the decision to ``phy_data``, 89.0 in all against 96. The message FIFO cannot fill, since a
+message takes at least three ``bc_clk`` cycles (80 ns) and the ``clk`` side takes one a cycle.
+
+The trial
+---------
+
+Release 1.2 timed at 6.667 ns (run record *Trial of release 1.2 at 150 MHz*) misses setup at the
+slow corner on 33 endpoints, by up to 0.321 ns. Every other figure of every mode passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 12 54
+
+   * - Class
+     - Failing
+     - Worst (ns)
+     - Cause and fix
+   * - Ingress FIFO read into ``head_word``
+     - 19
+     - -0.321
+     - Capture 0.225 ns before launch. Tree balance, then repair to 6.667 ns.
+   * - Encoder fold
+     - 4
+     - -0.228
+     - Parity registers of ``u_enc0`` and ``u_enc3`` are clocked 0.5 ns before the ungated
+       registers. Tree balance.
+   * - Clock-gate enables
+     - 1
+     - -0.229
+     - ``u_csr`` counter gate clocked 0.7 ns early. Tree balance.
+   * - Replay controller
+     - 9
+     - -0.109
+     - Capture 0.27 ns before launch. Tree balance, then repair.
+   * - SRAM read, SRAM inputs, bank mux, merge, ports
+     - 0
+     - +0.229 or more
+     - None needed. The macros are clocked 0.48 to 0.73 ns before their read registers, and the
+       read keeps +1.17 ns in the timer, whose clock to ``A_DOUT`` at the macros' own clock slew
+       and load is below the datasheet's 5.32 ns.
+
+No data path needs a new stage, and the RTL does not change. The read pipeline keeps its fixed
+replay decision 9 cycles before word 0, because the SRAM read closes by placement and tree. The
+macros' lead is part of the read path that the sign-off times at every corner, and hold from
+``A_DOUT`` to the read registers is timed at the fast corner.
+
+Clock tree
+----------
+
+The tree keeps the structure of 1.2: an sg13g2_buf_16 root at the south-centre ``clk`` pin,
+trunks buffered every 100 um on Metal4 and Metal5, and leaves of at most 8 sinks within 60 um.
+Each SRAM's clock hangs on a twin buffer ahead of its read registers' gate, so the macro is
+clocked before its read registers. Two steps follow the tree builder:
+
+- Every clock buffer takes the smallest size whose slew at its loads is at most 0.18 ns at the
+  slow corner, the deepest first. Leaves choose from sg13g2_buf_2, _4 and _8, and trunk buffers
+  from sg13g2_buf_4, _8 and _16, since small trunk buffers add insertion delay. Typical slews are
+  0.60 to 0.66 of slow ones in the 1.2 tree, so 0.18 ns is about 115 ps at the typical corner.
+- Each gated branch whose registers arrive more than 50 ps ahead of the ungated registers' mean
+  at the slow corner gets sg13g2_buf_2 stages in front of its gate until it meets that mean. The
+  macros' twins stay on the gate's input net and keep their lead.
+
+Targets of the routed tree, against 1.2's figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Target
+     - Release 1.2
+   * - Clock slew at the registers, typical
+     - at most 140 ps
+     - 146.8 ps
+   * - Skew over the ``clk`` registers, slow
+     - at most 0.60 ns
+     - 0.727 ns
+   * - Insertion delay, mean of the ``clk`` registers, slow
+     - at most 3.4 ns
+     - 2.745 ns
+   * - Port-register skew, slow
+     - at most 0.35 ns (limit 0.5)
+     - 0.260 ns
+
+In the trial the sized and balanced tree, estimated before routing, spans 2.856 to 3.364 ns
+(0.508 ns), against 2.247 to 2.920 ns for the 1.2 tree in the same estimate. The 1.2 tree grew
+from 0.673 ns so estimated to 0.727 ns routed, so the skew target leaves that growth and a little
+more. The trial's failing paths lost 0.2 to 0.7 ns to the skew, and the 150 MHz repair needs
+less than that on every path.
+
+Hold
+----
+
+Hold is repaired after the tree at the slow and fast corners with a margin of 0.1 ns, and again
+after routing. The branch delays clock the gated registers later, so paths from ungated
+registers into them lose hold slack, by up to the delay added at the fast corner (about
+0.3 ns). Those paths gain the same amount of setup slack, and the repair adds delay cells
+where hold needs them. Hold must be met at the fast corner in all three modes.
+
+Spare cells
+-----------
+
+A typical metal-only fix inverts or gates one signal, adds a term to an enable or a next-state
+equation, or adds a register with its enable. Each group therefore holds two inverters, an
+sg13g2_buf_2, two NAND2, two NOR2, an AOI21, an OAI21, a 2:1 mux, an XOR2, an sg13g2_buf_4 that can
+drive a new clock leaf, and two scan flops of the design's own type (sg13g2_sdfrbpq_1). Larger
+fixes draw on the next group.
+
+The core is cut into 14 by 7 tiles of 149.6 by 148.0 um, and a group stands near the centre of each
+tile that has rows of its own. Of the 98 tiles 90 have rows. Eight are cut by the SRAM stacks and
+reach only into a channel beside the group of another tile, so they get none, which gives 82
+groups. The placing script finds the free sites by query and stops if the floorplan gives
+another count. Every register must be within 150 um (Manhattan) of a group's centre, about
+26 fF of wire, over which an sg13g2_nand2_1 takes about 0.23 ns at the slow corner instead of
+0.08 ns, and each group's cells stay within 30 um of its centre.
+
+Every input is tied low through sg13g2_tielo cells of at most 8 loads. The gates are kept from
+optimization. The flops are not, because the tree builder stops at a flop kept that way. They
+are added after the tree and its repair, with clock, scan enable, scan data, data and reset tied
+low, so their output stays 0 and no tree reaches them. The sign-off counts a tied clock pin as
+tied, not as unclocked. The padding rule applies to the spares, and the spare flops join no scan
+chain. The integration notes list the groups, and ``make spare-check`` counts both kinds in the
+routed database.
+
+Power
+-----
+
+Release 1.2 leaves 3.04 mW of the 67.0 mW goal in ``func``. The goal of ``func`` comes first, and
+a 150 MHz miss would go to the pending list, not the power. The margin is shared as follows,
+with no credit taken for the sized tree until the workload has measured it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Part
+     - mW in the workload
+   * - Branch delay stages, about 60 sg13g2_buf_2 clocked every cycle
+     - +0.3
+   * - Setup repair to 6.667 ns (the trial's 33 endpoints), at most
+     - +0.5
+   * - Hold repair of the paths that the branch delays shorten, about 600 delay cells at
+       1 to 2.5 uW
+     - +1.5
+   * - Spare cells, leakage and ties only
+     - under +0.05
+   * - Margin left before the tree's saving
+     - 0.69
+   * - Tree sized by load (vectorless estimate 2.5 mW less, of which the workload sees the
+       ungated part)
+     - to be measured
+
+Power at 150 MHz has no goal. It is measured by ``make rate-power`` from the workload at
+6.666 ns over its own traffic window.
 
 Floorplan
 =========
