@@ -40,13 +40,14 @@ signoff:
 signoff-mfec: gds scan-sim xprop-sim views pin-check
 	$(MAKE) --no-print-directory abstract-check
 	signoff run signoff/mfec.toml -j 8
-	$(MAKE) reserved-drc compliance power-breakdown bound-check rate150-check rate-power
+	$(MAKE) reserved-drc compliance power-breakdown bound-check spare-check rate150-check rate-power
 	$(MAKE) --no-print-directory -j 3 equiv equiv-controls
 
 include flow/checks/compliance.mk
 include flow/checks/reserved_drc.mk
 include flow/checks/exception_count.mk
 include flow/checks/bound_check.mk
+include flow/checks/spare_check.mk
 include tests/rate150/rate150.mk
 include tests/rate150/faults.mk
 include flow/power/rate_power.mk

@@ -5,7 +5,7 @@ FLOW_REPORTS := $(FLOW_DIR)/reports
 FLOW_LOGS := $(FLOW_DIR)/logs
 FLOW_RULES := $(FLOW_DIR)/rules
 FLOW_STAMPS := $(FLOW_DIR)/stamps
-FLOW_SDC ?= constraints/mfec_func.sdc
+FLOW_SDC ?= constraints/mfec_func150.sdc
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_TECH_LEF := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef
@@ -141,7 +141,9 @@ $(FLOW_STAMPS)/3_4_place_check.md5: flow/checks/place_check.tcl $(FLOW_SETTINGS)
 $(FLOW_REPORTS)/3_4_place_check.txt: $(FLOW_STAMPS)/3_4_place_check.md5
 	$(call flow_step,3_4_place_check_func,env CHECK_DB=$(FLOW_RESULTS)/3_4_place_detail.odb CHECK_SDC=constraints/mfec_func.sdc $(FLOW_OPENROAD) flow/checks/place_check.tcl)
 	$(call flow_step,3_4_place_check_shift,env CHECK_DB=$(FLOW_RESULTS)/3_4_place_detail.odb CHECK_SDC=constraints/mfec_shift.sdc $(FLOW_OPENROAD) flow/checks/place_check.tcl)
-	@grep -h "^place check" $(FLOW_LOGS)/3_4_place_check_func.log $(FLOW_LOGS)/3_4_place_check_shift.log > $@
+	$(call flow_step,3_4_place_check_func150,env CHECK_DB=$(FLOW_RESULTS)/3_4_place_detail.odb CHECK_SDC=constraints/mfec_func150.sdc $(FLOW_OPENROAD) flow/checks/place_check.tcl)
+	@grep -h "^place check" $(FLOW_LOGS)/3_4_place_check_func.log $(FLOW_LOGS)/3_4_place_check_shift.log \
+	  $(FLOW_LOGS)/3_4_place_check_func150.log > $@
 
 route-estimate: $(FLOW_REPORTS)/3_5_congestion.txt
 
@@ -154,7 +156,7 @@ $(FLOW_REPORTS)/3_5_congestion.txt: $(FLOW_STAMPS)/3_5_route_estimate.md5
 # CLOCK TREE
 cts: $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_STAMPS)/4_cts.md5: flow/scripts/cts.tcl flow/checks/clock_report.tcl $(FLOW_LOAD) $(FLOW_RULE_FILES) $(FLOW_RESULTS)/3_4_place_detail.odb $(FLOW_REPORTS)/3_4_place_check.txt FORCE
+$(FLOW_STAMPS)/4_cts.md5: flow/scripts/cts.tcl flow/scripts/spares.tcl flow/checks/clock_report.tcl $(FLOW_LOAD) $(FLOW_RULE_FILES) $(FLOW_RESULTS)/3_4_place_detail.odb $(FLOW_REPORTS)/3_4_place_check.txt FORCE
 	$(flow_stamp)
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/4_cts.md5

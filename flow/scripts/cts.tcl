@@ -182,6 +182,143 @@ set ::clock_tree_built 1
 read_mode_constraints
 estimate_parasitics -placement
 
+# CLOCK BUFFER SIZES
+# The tree builder gives every leaf the same buffer and every root and delay stage an
+# sg13g2_buf_16. Each clock buffer now takes the smallest size whose slew at its loads stays
+# within the target at the slow corner, deepest buffers first, so that each one sees the input
+# pins of the sizes below it. Leaves may go down to sg13g2_buf_2, and trunk buffers keep at least
+# sg13g2_buf_4, because a trunk of small buffers adds insertion delay and with it derate.
+# Typical slews are 0.60 to 0.66 of slow ones in release 1.2's routed tree, so 0.18 ns here is
+# about 115 ps at the typical corner, against the plan's 140 ps.
+set leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set trunk_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_slew_target 0.18
+
+proc output_net {inst} {
+  get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]
+}
+proc net_loads {net} {
+  get_pins -quiet -of_objects $net -filter "direction == input"
+}
+proc net_driver {net} {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {![llength $drivers]} { return "" }
+  return [get_cells -of_objects [lindex $drivers 0]]
+}
+proc is_clock_buffer {inst} {
+  if {![string match sg13g2_buf_* [get_property $inst ref_name]]} { return 0 }
+  expr {[[sta::sta_to_db_net [output_net $inst]] getSigType] eq "CLOCK"}
+}
+proc buffer_depth {inst} {
+  set depth 0
+  while {1} {
+    set input [get_pins -of_objects $inst -filter "direction == input"]
+    set driver [net_driver [get_nets -of_objects $input]]
+    if {$driver eq "" || ![string match sg13g2_buf_* [get_property $driver ref_name]]} { return $depth }
+    set inst $driver
+    incr depth
+  }
+}
+proc is_leaf_buffer {inst} {
+  foreach pin [net_loads [output_net $inst]] {
+    if {[string match sg13g2_buf_* [get_property [get_cells -of_objects $pin] ref_name]]} { return 0 }
+    if {[string match sg13g2_*lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} { return 0 }
+  }
+  return 1
+}
+proc load_slew {inst} {
+  set slew 0.0
+  foreach pin [net_loads [output_net $inst]] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
+# The buffers on the clk port's own net keep their size: that net runs about 500 um from the
+# south pin to the root, and the smaller gate of a sized-down root breaks its antenna ratio, whose
+# repair then routes the net off the trunk layers.
+proc on_port_net {inst} {
+  set input [get_pins -of_objects $inst -filter "direction == input"]
+  expr {[net_driver [get_nets -of_objects $input]] eq ""}
+}
+set clock_buffers {}
+foreach inst [get_cells -filter "ref_name =~ sg13g2_buf_*" *] {
+  if {[is_clock_buffer $inst] && ![on_port_net $inst]} { lappend clock_buffers [list [buffer_depth $inst] $inst] }
+}
+set resized {}
+foreach entry [lsort -integer -decreasing -index 0 $clock_buffers] {
+  set inst [lindex $entry 1]
+  set before [get_property $inst ref_name]
+  set db_inst [sta::sta_to_db_inst $inst]
+  set sizes [expr {[is_leaf_buffer $inst] ? $leaf_sizes : $trunk_sizes}]
+  foreach size $sizes {
+    $db_inst swapMaster [[ord::get_db] findMaster $size]
+    if {[load_slew $inst] <= $clock_slew_target} break
+  }
+  dict incr resized "$before -> [get_property $inst ref_name]"
+}
+dict for {change count} $resized {
+  puts "clock buffers $change: $count"
+}
+estimate_parasitics -placement
+
+# BRANCH DELAYS
+# The tree builder balances the branches below clock gates against the ungated registers only
+# coarsely, and in release 1.2 some gated branches came 0.5 ns ahead of the ungated mean. A branch
+# that is early by more than the tolerance gets sg13g2_buf_2 stages in front of its gate until it
+# meets the ungated mean at the slow corner.
+set branch_tolerance 0.05
+set branch_delay_cell sg13g2_buf_2
+set branch_stages_max 12
+
+proc gate_above {pin} {
+  set net [get_nets -of_objects $pin]
+  while {[set driver [net_driver $net]] ne ""} {
+    set cell [get_property $driver ref_name]
+    if {[string match sg13g2_*lgcp* $cell]} { return $driver }
+    if {![string match sg13g2_buf_* $cell]} { return "" }
+    set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+  }
+  return ""
+}
+
+set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set branches {}
+dict for {pin corners} $arrivals {
+  set gate [gate_above $pin]
+  dict lappend branches $gate [dict get $corners slow]
+}
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+set ungated_mean [mean [dict get $branches ""]]
+puts [format "ungated registers: mean clock arrival %.3f ns at the slow corner" [expr {$ungated_mean * 1e9}]]
+
+set stage 0
+dict for {gate times} $branches {
+  if {$gate eq ""} continue
+  set early [expr {$ungated_mean - [mean $times]}]
+  if {$early <= $branch_tolerance * 1e-9} continue
+  foreach pin [get_pins -of_objects $gate] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} { set clock_pin $pin }
+  }
+  set start [get_property $clock_pin arrival_max_rise]
+  lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+  set added 0
+  while {$added < $branch_stages_max} {
+    set name clock_branch_delay_$stage
+    set buffer [insert_buffer -buffer_cell $branch_delay_cell -load_pins $clock_pin \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net]
+    [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+    incr stage
+    incr added
+    set gained [expr {([get_property $clock_pin arrival_max_rise] - $start) * 1e-9}]
+    if {$gained >= $early - $branch_tolerance * 1e-9} break
+  }
+  puts [format "%s: %.3f ns early, %d stages add %.3f ns" [get_full_name $gate] [expr {$early * 1e9}] $added [expr {$gained * 1e9}]]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
 report_corners $reports_dir/4_cts_timing_before_repair.txt
 
 # REPAIR
@@ -279,6 +416,11 @@ dict for {inst iterms} $trunk_cells {
 }
 check_placement -verbose
 estimate_parasitics -placement
+
+# SPARE CELLS
+# Added after the tree and its repair, so that the tree builder never sees the spare flops
+source [file dirname [info script]]/spares.tcl
+check_placement -verbose
 
 write_db $results_dir/4_cts.odb
 

@@ -65,12 +65,13 @@ proc report_worst_paths {file count} {
 
 # Nets that break the antenna rule after detailed routing get diodes, in up to three rounds. The
 # fill makes room for them and comes back after, and the router then mends the touched nets.
+# Jumpers are left out, because one on a trunk would lift it off the trunk layers.
 proc repair_routed_antennas {report drc_report} {
   global fill_cells
   set violations [check_antennas -report_file $report]
   for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only
     detailed_placement
     filler_placement $fill_cells
     check_placement -verbose

@@ -31,14 +31,17 @@ puts "[llength $trunks] clock trunk nets, [llength $others] other nets"
 
 # GLOBAL ROUTE
 # Metal2 and Metal3 keep room for pin access, which shortens detailed routing. Congestion stops
-# the flow here, before detailed routing.
+# the flow here, before detailed routing. The router gets 100 rounds of rip-up and reroute instead
+# of 50: with the sized clock tree of release 1.3 it ended its 50th round with one GCell over by
+# one track on Metal5, at the east channel mouth where the read data leave, and Metal5 at 25% of
+# its capacity over the block.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 foreach net $others {
   grt::add_net_to_route $net
 }
-global_route -verbose -congestion_report_file $reports_dir/5_1_congestion.rpt
+global_route -verbose -congestion_iterations 100 -congestion_report_file $reports_dir/5_1_congestion.rpt
 
 # REPAIR ON THE ROUTER'S PARASITICS
 # Placement estimates underrate nets that the tree stage stretched (read flops fixed at the SRAM

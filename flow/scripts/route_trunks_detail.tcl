@@ -5,8 +5,10 @@ source $rules_dir/layers.tcl
 
 # ANTENNAS
 # Repair runs in this session, on the guides of both global routing passes, since the router
-# loses track of the nets of the other pass when diodes move cells
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# loses track of the nets of the other pass when diodes move cells. It places diodes only: a
+# jumper lifts a wire to the layer above, which takes a trunk off the trunk layers, and with the
+# leaves sized down to sg13g2_buf_2 the trunks break the ratio too.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only
 detailed_placement
 check_placement -verbose
 

@@ -85,5 +85,29 @@ set placement_dont_use {
   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
 }
 
+# SPARE CELLS
+# A group of spare gates and scan flops stands near the centre of each tile of the core that has
+# rows. The tile edge keeps every register within reach of a group, and the group count is that
+# of the frozen floorplan. Every input of a spare is tied low.
+set spare_prefix spare
+set spare_pitch 150.0           ;# um, tile edge
+set spare_reach 150.0           ;# um, Manhattan, from any register to the centre of a group
+set spare_spread 30.0           ;# um, Manhattan, from a group's centre to each of its cells
+set spare_groups 82
+set spare_gates {
+  sg13g2_inv_1 2
+  sg13g2_buf_2 1
+  sg13g2_buf_4 1
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1
+}
+set spare_flops {sg13g2_sdfrbpq_1 2}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8          ;# the kit's default maximum fanout
+
 # ROUTING
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

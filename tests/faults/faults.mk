@@ -53,6 +53,7 @@ endef
 faults-plant:
 	tests/faults/plant_faults.sh $(FLOW_DIR) $(FAULTS_DIR) $(VIEWS_DIR)
 	tests/faults/plant_rate_power.sh $(FLOW_DIR) $(FAULTS_DIR)
+	tests/faults/plant_spares.sh $(FAULTS_DIR)
 
 # Rate power cases run at 7.5 ns on the verdict and window of their own workload log
 rate_power_case = RATE_POWER_PERIOD=7.5 RATE_POWER_SDC=constraints/mfec_func.sdc \
@@ -73,6 +74,7 @@ check-faults: faults-plant rate150-faults-plant
 	$(call faults_pass,clean,pin-check,pin check: PASS)
 	$(call faults_pass,clean,reserved-drc,reserved drc: PASS)
 	$(call faults_pass,clean,bound-check,bound check: PASS)
+	$(call faults_pass,clean,spare-check,spare check: PASS)
 	$(call faults_pass,clean,rate-power,power at 7.5 ns:,$(call rate_power_case,clean))
 	$(call faults_pass,rate150_clean,rate150-check,rate150 check: PASS,RATE150_RUN=$(FAULTS_DIR)/rate150_clean)
 	$(call faults_pass,views_clean,views-check,views check: PASS,VIEWS_DIR=$(FAULTS_DIR)/views_clean/views)
@@ -105,6 +107,8 @@ check-faults: faults-plant rate150-faults-plant
 	$(call faults_fail,bound_func150,bound-check,BOUND_DB=$(FAULTS_DIR)/clean/results/6_final.odb \
 	  BOUND_MODES=func150=$(FAULTS_DIR)/bound_func150/constraints/mfec_func150.sdc)
 	$(rate150_faults)
+	$(call faults_fail,spare_group,spare-check)
+	$(call faults_fail,spare_truncated,spare-check)
 	$(call faults_fail,rate_power_figures,rate-power,$(call rate_power_case,rate_power_figures))
 	$(call faults_fail,rate_power_verdict,rate-power,$(call rate_power_case,rate_power_verdict))
 	$(call faults_fail,rate_power_window,rate-power,$(call rate_power_case,rate_power_window))

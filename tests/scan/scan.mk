@@ -32,7 +32,8 @@ scan-sim: $(SCAN_CELL_MODELS)
 	@echo "scan-sim: $(SCAN_NETLIST) with $(SCAN_CHAINS)"
 	SYNC_LIST=$(SCAN_DIR)/synchronizers.txt RTL_FILES="$(RTL_FILES)" yosys -q -l $(SCAN_DIR)/synchronizers.log -c tests/scan/synchronizers.tcl
 	python3 tests/scan/scan_chains.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
-	  --synchronizers $(SCAN_DIR)/synchronizers.txt --include $(SCAN_DIR)/scan_chains.svh --summary $(SCAN_DIR)/chains.txt
+	  --synchronizers $(SCAN_DIR)/synchronizers.txt --include $(SCAN_DIR)/scan_chains.svh --summary $(SCAN_DIR)/chains.txt \
+	  --spare-prefix spare_
 	$(SCAN_IVERILOG) -s scan_tb -I $(SCAN_DIR) -o $(SCAN_DIR)/scan.vvp tests/scan/scan_tb.sv $(SCAN_NETLIST) \
 	  $(SCAN_CELL_MODELS) $(SCAN_SRAM_MODELS) > $(SCAN_DIR)/compile.log 2>&1 \
 	  || { grep -v "sorry: ifnone" $(SCAN_DIR)/compile.log | tail -n 20; echo "scan-sim: FAIL: the bench does not compile"; exit 1; }

@@ -10,6 +10,7 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--synchronizers", required=True)
 parser.add_argument("--include", required=True)
 parser.add_argument("--summary", required=True)
+parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare flops, which join no chain")
 args = parser.parse_args()
 
 
@@ -61,9 +62,15 @@ for chain, members in chains.items():
         if instance not in scan_flops:
             fail(f"chain {chain} position {position}: {instance} is a {cells[instance]}")
         place[instance] = (chain, position)
-unchained = sorted(scan_flops - set(place))
+# Spare flops stand apart with their inputs tied until an ECO uses them
+spares = {name for name in scan_flops if name.startswith(args.spare_prefix)}
+chained_spares = sorted(spares & set(place))
+if chained_spares:
+    fail(f"{len(chained_spares)} spare flops are in a chain, such as {chained_spares[:3]}")
+unchained = sorted(scan_flops - set(place) - spares)
 if unchained:
     fail(f"{len(unchained)} scan flops are in no chain, such as {unchained[:3]}")
+print(f"scan chains: {len(place)} flops in {CHAINS} chains, {len(spares)} spare flops in none")
 
 # SYNCHRONIZERS
 # Netlist flops are named after their output wire with a suffix such as $_DFF_P_
