@@ -12,46 +12,58 @@ Port sides and budgets
 
 Budgets are external delays, counted from the mean clock arrival at the block's port registers,
 with 0 ns as the minimum. Every input meets a register first and every output comes from one.
+From release 1.3 the block runs with ``clk`` at 7.5 ns for the 6.4 GBd link (mode ``func``) or at
+6.667 ns for the 7.2 GBd link (mode ``func150``), and each ``clk`` budget keeps its share of the
+period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 50 14 24
+   :widths: 12 40 12 18 18
 
    * - Edge
      - Ports
      - Clock
-     - Budget
+     - 6.4 GBd
+     - 7.2 GBd
    * - North
      - ``in_valid``, ``in_data[95:0]``, ``in_ready``
      - ``clk``
      - 3.0 ns in and out
+     - 2.667 ns (40%)
    * - West, upper part
      - ``vbus_in[103:0]``
      - ``clk``
      - 3.75 ns in
+     - 3.333 ns (50%)
    * - East, upper part
      - ``vbus_out[103:0]``
      - ``clk``
      - 3.75 ns out
+     - 3.333 ns (50%)
    * - South
      - ``phy_data[95:0]``, ``phy_sof``
      - ``clk``
      - 2.7 ns out
+     - 2.4 ns (36%)
    * - South
      - ``bc_valid``, ``bc_last``, ``bc_data[7:0]``
      - ``bc_clk``
+     - 12.0 ns in
      - 12.0 ns in
    * - South
      - ``reg_addr[5:0]``, ``reg_rdata[31:0]``
      - ``clk``
      - 3.75 ns in and out
+     - 3.333 ns (50%)
    * - South
      - ``clk``, ``rst_n``, ``bc_clk``, ``bc_rst_n``, ``scan_en``, ``scan_mode``,
        ``scan_in[7:0]``, ``scan_out[7:0]``
      -
      -
+     -
 
-``clk`` is the PHY word clock (7.5 ns), and ``bc_clk`` (26.667 ns) is asynchronous to it. The
+``clk`` is the PHY word clock (7.5 or 6.667 ns), and ``bc_clk`` (26.667 ns at both rates) is
+asynchronous to it. The
 video bus takes exactly two ``clk`` cycles through the block and has no reset, so it keeps running
 through a reset of the encoder.
 
@@ -62,15 +74,17 @@ Hand-off views
 (``build/views/views_check.txt``). Scratch files stay in ``build/views/work/`` and are not part of
 the hand-off.
 
-Release 1.2 is a new layout of the same function as release 1.1, with clock gates added for
-power. It keeps the outline, the pins, their shapes and the pin order of 1.1, which ``make
-pin-check`` (the routed pin table against section Pin order) and ``make abstract-check`` (the
-abstract's outline and every pin against release 1.1's, kept as generated text in
-``flow/checks/abstract_1.1.txt``) confirm in ``make signoff``. The abstract's obstructions on
-Metal5 and TopMetal1, which it draws shape by shape, follow the new routing and differ from
-1.1's, so a chip that checked its own Metal5 and TopMetal1 routing against the 1.1 abstract must
-check it again. The timing models, the SPEF, the netlists and the SDCs' reference registers are
-the new layout's own and replace those of 1.1.
+Release 1.3 is a new layout of the function of releases 1.1 and 1.2, closed for both link rates,
+with a new clock tree and spare cells. It keeps the outline, the pins, their shapes and the pin
+order of 1.2, which are those of 1.1. ``make pin-check`` (the routed pin table against section
+Pin order) and ``make abstract-check`` (the abstract's outline and every pin against the text of
+1.1's abstract in ``flow/checks/abstract_1.1.txt``, which 1.2 also met) confirm them in ``make
+signoff``. What changes in the abstract is its obstructions on Metal5 and TopMetal1, which it
+draws shape by shape from the new routing, so a chip that checked its own Metal5 and TopMetal1
+routing against the 1.2 abstract must check it again. Metal1 to Metal4 stay covered over the
+whole outline as before. The timing models, the SPEF, the netlists and the SDCs' reference
+registers are the new layout's own and replace those of 1.2, and mode ``func150`` gains its own
+SDC and models.
 
 .. list-table::
    :header-rows: 1
@@ -90,10 +104,13 @@ the new layout's own and replace those of 1.1.
      - Netlist with supply connections, for LVS
    * - ``mfec.spef``
      - Parasitics of the routed block (one extraction, max and min alike)
-   * - ``mfec_func.sdc``, ``mfec_shift.sdc``
-     - Constraints of functional and shift mode, standalone
+   * - ``mfec_func.sdc``, ``mfec_func150.sdc``, ``mfec_shift.sdc``
+     - Constraints of functional mode at 7.5 ns and at 6.667 ns and of shift mode, standalone
    * - ``mfec_func_CORNER_early.lib``, ``mfec_func_CORNER_late.lib``
      - Timing models of functional mode, CORNER is ``slow``, ``typical`` or ``fast``
+   * - ``mfec_func150_CORNER_early.lib``, ``mfec_func150_CORNER_late.lib``
+     - Timing models of functional mode at 6.667 ns; its arcs equal those of ``func``, since no
+       figure of the models depends on the period
    * - ``mfec_shift_CORNER_early.lib``, ``mfec_shift_CORNER_late.lib``
      - Timing models of test mode (scan shift and capture at the shift clock)
 
@@ -591,7 +608,7 @@ budgets of 10.0 ns in and out, and the other ports keep their functional budgets
 Known weaknesses
 ================
 
-These stand in release 1.2. Each was found by a run, a check or a review and is not fixed.
+These stand in release 1.3. Each was found by a run, a check or a review and is not fixed.
 
 - The workload power comes from each pin's toggle rate and duty, and a Liberty ``when``
   condition is weighted by the product of its pins' duties. Correlated pins are therefore
@@ -599,10 +616,17 @@ These stand in release 1.2. Each was found by a run, a check or a review and is 
   of about 14.1 mW (power trial of release 1.2), so the strobes stay as in 1.1. The macros'
   write condition is weighted correctly only because ``A_WEN`` is high in almost every cycle of
   the workload. Glitches are not counted.
-- The clock tree of sg13g2_buf_4 is slower and wider than 1.1's sg13g2_buf_8 tree: at the slow
-  corner the ``clk`` sinks see 2.2 to 2.9 ns and 0.73 ns of skew at sign-off (1.1: 1.86 to 2.26 ns, 0.41
-  ns). The sign-off's port-register skew and clock slew pass, the slew at 147 ps against 150, and
-  the chip sees a later clock at the block's port registers.
+- The clock tree's sizes and branch delays are chosen on placement parasitics at the slow corner,
+  before routing. The routed figures are judged afterwards (section Clock), with no loop back.
+- The top bench's ``workload`` and ``nak_latency`` runs fail at 6.666 ns for reasons inside the
+  bench (``make bench150-locked``, a listed miss). ``workload`` therefore runs at 6.664 ns in the
+  150 MHz extra bench and in the 150 MHz power figure, and the NAK latency at 150 MHz comes from
+  the project's own NAK bench, which has no case of a NAK arriving while the queue holds only an
+  acknowledged entry. The 150 MHz runs are RTL runs; the sign-off's netlist simulations run the
+  top bench at 7.5 ns only.
+- The spare flops have their clock pins tied. A metal-only fix that uses one must give it a clock
+  leaf, for which each group holds a spare sg13g2_buf_4, and must clear the dont_touch of any spare
+  gate that it connects.
 - Fast-corner hold is the tightest figure, +0.031 ns at sign-off in the release run (+0.010 in
   the development run). The routed repair fixes
   hold with 0.05 ns of margin on OpenROAD's extraction.

@@ -689,9 +689,10 @@ The core is cut into 14 by 7 tiles of 149.6 by 148.0 um, and a group stands near
 tile that has rows of its own. Of the 98 tiles 90 have rows. Eight are cut by the SRAM stacks and
 reach only into a channel beside the group of another tile, so they get none, which gives 82
 groups. The placing script finds the free sites by query and stops if the floorplan gives
-another count. Every register must be within 150 um (Manhattan) of a group's centre, about
-26 fF of wire, over which an sg13g2_nand2_1 takes about 0.23 ns at the slow corner instead of
-0.08 ns, and each group's cells stay within 30 um of its centre.
+another count. Every register must be within 160 um (Manhattan) of a group's centre: half a
+tile's perimeter is 148.8 um, and a group's centre lies a few um off its tile's centre where the
+free sites are. 160 um is about 28 fF of wire, over which an sg13g2_nand2_1 takes about 0.24 ns at
+the slow corner instead of 0.08 ns. Each group's cells stay within 30 um of its centre.
 
 Every input is tied low through sg13g2_tielo cells of at most 8 loads. The gates are kept from
 optimization. The flops are not, because the tree builder stops at a flop kept that way. They

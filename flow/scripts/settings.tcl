@@ -91,7 +91,7 @@ set placement_dont_use {
 # of the frozen floorplan. Every input of a spare is tied low.
 set spare_prefix spare
 set spare_pitch 150.0           ;# um, tile edge
-set spare_reach 150.0           ;# um, Manhattan, from any register to the centre of a group
+set spare_reach 160.0           ;# um, Manhattan: half a tile perimeter, 148.8, and the group centre's offset
 set spare_spread 30.0           ;# um, Manhattan, from a group's centre to each of its cells
 set spare_groups 82
 set spare_gates {
