@@ -605,6 +605,28 @@ and both must be held at 0 in functional mode. ``scan_mode`` bypasses the reset 
 and the clock gates pass the clock while ``scan_en`` is high. In shift mode the scan ports have
 budgets of 10.0 ns in and out, and the other ports keep their functional budgets.
 
+Spare cells
+===========
+
+From release 1.3 the block holds 82 groups of spare cells for metal-only changes, one near the
+centre of each 149.6 by 148.0 um tile of the core that has rows of its own, so every register is
+within 160 um (Manhattan) of a group. Each group holds two sg13g2_inv_1, an sg13g2_buf_2, an
+sg13g2_buf_4, two sg13g2_nand2_1, two sg13g2_nor2_1, an sg13g2_a21oi_1, an sg13g2_o21ai_1, an
+sg13g2_mux2_1, an sg13g2_xor2_1 and two sg13g2_sdfrbpq_1, with every input tied low by five
+sg13g2_tielo cells. The cells are named ``spare_GROUP_N`` and the tie cells ``spare_GROUP_tie_K``.
+
+- The gates are dont_touch. An ECO must clear that on each gate that it connects.
+- The flops are not dont_touch, so that the tree builder can run. Their clock, data, scan and
+  reset pins are tied low, so their outputs stay 0. They are in no scan chain and get no clock
+  from the tree. A flop put to use needs a clock leaf, which the group's sg13g2_buf_4 can drive
+  from the nearest clock trunk.
+- ``make spare-check`` counts both kinds in the routed database and checks that each group is
+  complete, placed, tied and within 30 um of its centre.
+
+The groups of the released database, with the centre of each:
+
+.. include:: spare_groups.rst
+
 Known weaknesses
 ================
 

@@ -174,3 +174,13 @@ plusargs = ["+test=workload +period_ns=6.664", "+test=reset_clk +period_ns=6.666
 top = "mfec_nak_tb"
 files = ["tb/mfec_tb_pkg.sv", "tb/rate150/mfec_nak_tb.sv"]
 plusargs = ["+period_ns=6.666"]
+
+# CLOCK TREE TARGETS OF RELEASE 1.3
+# The specification's plan for the 7.2 GBd rate holds the tree below the sign-off's own bars.
+[[goal]]
+figure = "clock_slew_ps"                        # typical corner, sign-off's limit 150
+max = 140
+
+[[goal]]
+figure = "clock_skew_ns"                        # slow corner
+max = 0.60
