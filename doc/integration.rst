@@ -122,8 +122,8 @@ Clocks
 ------
 
 The chip propagates ``clk`` and ``bc_clk`` through the block's own trees. The block's clock pins
-are single sinks with the insertion delays of section Clock (mean ``clk`` arrival 2,004 ps slow and
-896 ps fast, ``bc_clk`` 650 ps and 286 ps). Every clock-to-output arc of the models starts at the
+are single sinks with the insertion delays of section Clock (mean ``clk`` arrival 2,830 ps slow and
+1,199 ps fast, ``bc_clk`` 946 ps and 404 ps). Every clock-to-output arc of the models starts at the
 clock pin and includes that insertion delay, and every setup and hold arc is counted against it,
 so the chip adds no latency of its own for the block. The models also give the earliest and latest
 arrival at the block's registers, derated, as ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -323,8 +323,8 @@ arrival at its clock pin beside the mean of the flops that capture its read data
 The mean arrival is the reference from which the port budgets count. The chip's clock tree takes
 the mean arrival of each clock at each corner as the insertion delay of the block's clock pin, so
 that the chip's registers on the block's ports are balanced with the block's port registers. In
-the signed-off database of release 1.0.1 (runs/2026-12-22-release-1.0.1.rst) the report gives, in
-ps:
+the database of release 1.3 (the run of 8b028ed, runs/2026-12-24-release-1.3-first-full-run.rst)
+the report gives, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -338,35 +338,36 @@ ps:
      - Skew
    * - ``clk``
      - slow
-     - 5,342
-     - 1,855
-     - 2,004
-     - 2,256
-     - 401
+     - 5,359
+     - 2,654
+     - 2,830
+     - 3,199
+     - 545
    * - ``clk``
      - fast
-     - 5,342
-     - 829
-     - 896
-     - 1,066
-     - 237
+     - 5,359
+     - 1,122
+     - 1,199
+     - 1,328
+     - 207
    * - ``bc_clk``
      - slow
      - 421
-     - 636
-     - 650
-     - 665
-     - 30
+     - 857
+     - 946
+     - 983
+     - 127
    * - ``bc_clk``
      - fast
      - 421
-     - 276
-     - 286
-     - 296
-     - 19
+     - 366
+     - 404
+     - 420
+     - 54
 
-The port registers lie within 98 ps (``clk``) and 7 ps (``bc_clk``) of the mean at the slow
-corner.
+The port registers lie within 273 ps (``clk``) and 36 ps (``bc_clk``) of the mean at the slow
+corner. The sign-off, on its own extraction, reads the ``clk`` skew as 0.619 ns and the
+port-register spread as 0.328 ns.
 
 Frames and back channel
 =======================
@@ -649,8 +650,10 @@ These stand in release 1.3. Each was found by a run, a check or a review and is 
 - The spare flops have their clock pins tied. A metal-only fix that uses one must give it a clock
   leaf, for which each group holds a spare sg13g2_buf_4, and must clear the dont_touch of any spare
   gate that it connects.
-- Fast-corner hold is the tightest figure, +0.031 ns at sign-off in the release run (+0.010 in
-  the development run). The routed repair fixes
+- Fast-corner hold is the tightest figure, +0.057 ns at sign-off in release 1.3 (+0.031 in
+  1.2). The ``func150`` setup margin at the slow corner is +0.234 ns, and a rebuild with a
+  different tree (3093293) missed it by 0.183 ns on the ingress FIFO reads, where the flow's own
+  timing read +0.014 ns. The routed repair fixes
   hold with 0.05 ns of margin on OpenROAD's extraction.
 - The routed repair's ``repair_design`` estimates wires itself (EST-0027). Drivers above 80% of
   their capacitance limit on the routed extraction get a buffer beside them by script, and

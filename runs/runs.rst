@@ -357,3 +357,53 @@ timed. Each row's record is the file named.
      - 
      - 653,930 um2
      - 2026-12-24-trial-150mhz.rst
+   * - Release 1.3 development build (ended in the trunks' second route)
+     - 231a546 to 8b028ed, working tree
+     - routed trunks; three stops, each a flow change
+     - +0.116 at the tree (kit views)
+     - 0
+     - +0.095 (fast, tree)
+     - 1 (then 0 with 100 rounds)
+     - 
+     - 
+     - 2026-12-24-release-1.3-development-build.rst
+   * - Release 1.3 first full run (``make signoff``, 76 min)
+     - 8b028ed
+     - sign-off: FAIL on ``record`` alone (1.2's figures)
+     - +0.234 (``func150``)
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 660,059 um2
+     - 2026-12-24-release-1.3-first-full-run.rst
+   * - Release 1.3 second full run (``make signoff``, 65 min)
+     - 3093293
+     - sign-off: FAIL on ``slack``, ``electrical``, ``record``
+     - -0.183 (``func150``)
+     - -0.413 (4 endpoints)
+     - +0.061 (fast)
+     - 0
+     - 0
+     - 658,682 um2
+     - 2026-12-24-release-1.3-second-full-run.rst
+   * - ECO pass on that database, slow extraction raised by 12% (``--only slack,electrical``)
+     - 3093293 and working tree
+     - sign-off: FAIL
+     - -0.133 (``func150``)
+     - -0.241 (3 endpoints)
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-release-1.3-second-full-run.rst
+   * - Release 1.3 (configuration of 7b100be on the results of 8b028ed)
+     - 7b100be
+     - sign-off: see record
+     - +0.234 (``func150``)
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0
+     - 660,059 um2
+     - 2026-12-24-release-1.3-run.rst

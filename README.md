@@ -3,67 +3,75 @@
 Muskingum-FEC (`mfec`) is the forward-channel Reed-Solomon encoder and replay transmitter of an
 automotive camera serializer. It packs 96-bit camera words into 64-cycle frames protected by
 four interleaved RS(192,180) codes, keeps the last 16 frames in a ring of eight 256x48 SRAMs for
-replay on a negative acknowledgment, and drives a 6.4 GBd PAM4 PHY with 48 Gray-coded symbols a
-cycle. It is one flat block in IHP SG13G2 at 133.33 MHz.
+replay on a negative acknowledgment, and drives a PAM4 PHY with 48 Gray-coded symbols a cycle. It
+is one flat block in IHP SG13G2, closed for a 6.4 GBd link (`clk` at 133.33 MHz, mode `func`) and
+a 7.2 GBd link (`clk` at 150 MHz, mode `func150`).
 
-<img src="doc/layout.png" width="600" alt="Routed layout of release 1.2, SRAM stacks at the west and east edges">
+<img src="doc/layout.png" width="600" alt="Routed layout of release 1.3, SRAM stacks at the west and east edges">
 
-Release 1.2 recovers power on the outline and pins of release 1.1: clock gates on the replay
-ring's capture, bank and read registers, the CSR counters and the replay state, and a clock tree
-of sg13g2_buf_4. Release 1.2 is **signed off**: the clean `make signoff` of commit 06a2d4d (fresh
-clone, empty build folder, started 21:08 UTC, 62 min 7 s, exit status 0) gave `SIGNOFF PASS mfec`
-(30 passed) with the power goal met, and every own check passed in it. The figures below are
-from that run (runs/2026-12-23-release-1.2-run.rst).
+Release 1.3 adds the 7.2 GBd rate on the outline, pins and pin order of release 1.2, with a clock
+tree sized by load and balanced across its clock gates, and 82 groups of spare cells.
+Release 1.3 is **not signed off**: every sign-off limit holds at both rates on one database, with the power goal met, but the plan's clock slew and skew targets, now goals of the sign-off, stand open (144.9 ps against 140, 0.619 ns against 0.60). The database is that of the clean `make signoff` of commit 8b028ed, whose flow 7b100be keeps; 7b100be's configuration was run on its results. The figures below are from that run
+(runs/2026-12-24-release-1.3-run.rst).
 
-| Target | Specification | 1.2 | Check |
+| Target | Specification | 1.3 | Check |
 |---|---|---|---|
-| Power, workload, typical | at most 67.0 mW | 63.96 mW (1.1: 74.66) | sign-off `power`, `goals` |
-| Throughput | at most 64 cycles a frame | 64.00 | bench `workload` |
-| NAK latency | at most 96 cycles | 86.67 worst | bench `nak_latency` |
-| Video bus latency | exactly 2 cycles | 2 | every bench run |
-| Setup slack, func, slow / typical / fast | >= 0 | +0.512 / +2.042 / +2.576 ns | sign-off `slack` |
-| Hold slack, func, slow / typical / fast | >= 0 | +0.128 / +0.076 / +0.031 ns | sign-off `slack` |
-| Setup slack, shift, slow | >= 0 | +0.476 ns | sign-off `slack` |
-| Port register skew, `clk` | at most 0.5 ns | 0.260 ns | sign-off `clocks` |
-| Clock slew at the registers, typical | at most 150 ps | 147 ps | sign-off `clocks` |
+| Power, workload at 6.4 GBd, typical | at most 67.0 mW | 60.63 mW (1.2: 63.96) | sign-off `power`, `goals` |
+| Power, workload at 7.2 GBd, typical | no goal | 68.13 mW at 6.664 ns (1.2: 71.86) | `make rate-power` |
+| Throughput | at most 64 cycles a frame | 64.00 at both rates | bench `workload` |
+| NAK latency | at most 96 cycles | 86.67 at 7.5 ns, 88.00 at 6.666 ns | bench `nak_latency`, NAK bench |
+| Video bus latency | exactly 2 cycles | 2 at both rates | bench runs |
+| Setup slack, func150, slow / typical / fast | >= 0 | +0.234 / +1.921 / +2.375 ns | sign-off `slack` |
+| Setup slack, func, slow / typical / fast | >= 0 | +1.067 / +2.337 / +2.792 ns | sign-off `slack` |
+| Setup slack, shift, slow | >= 0 | +23.518 ns | sign-off `slack` |
+| Hold slack, func and func150 / shift, fast | >= 0 | +0.057 / +0.072 ns | sign-off `slack` |
+| Port budgets, both rates | shares of the period | met | sign-off `slack`, `sdc` |
+| Port register skew, `clk` | at most 0.5 ns | 0.328 ns | sign-off `clocks` |
+| Clock slew at the registers, typical | at most 150 ps (plan: 140) | 144.9 (open) ps | sign-off `clocks` |
+| Clock skew / insertion, slow | plan: 0.60 / 3.4 ns | 0.619 (open) / 2.922 ns | sign-off `clocks` |
 | Static IR drop | at most 3% a rail | 0.16% (1.90 mV) | sign-off `ir` |
 | Die area | 2,236,000 to 2,238,800 um2 | 2,237,373 um2 | sign-off `goals` |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | Line and branch coverage, own bench | 90% each | 100% lines, 97.9% branches | sign-off `coverage` |
 | Mutants caught | 85%, and 70% in control | 29 of 30 (96.7%), and 20 of 20 | sign-off `mutants` |
-| Pin table and abstract outline and pins | equal to 1.1 | equal (473 pins, 475 LEF pins) | `make pin-check abstract-check` |
-| Reserved Metal5 tracks, TopMetal2, trunks, padding | compliance rules 1 to 4 | all four pass (least margin 0.005 um, rule 1) | `make compliance` |
+| Pin table and abstract outline and pins | equal to 1.2 | equal (473 pins, 475 LEF pins) | `make pin-check abstract-check` |
+| Reserved Metal5 tracks, TopMetal2, trunks, padding | compliance rules 1 to 4 | all four pass | `make compliance` |
 | Chip wire on every reserved track | no DRC error | reserved drc: PASS | `make reserved-drc` |
+| Bounds of each mode within its period | every `set_max_delay` | bound check: PASS | `make bound-check` |
+| Spare cells | 82 groups, reach 160 um | 82 groups, 984 gates, 164 flops, farthest register 150.9 um | `make spare-check` |
 | Scan shift through all eight chains | every bit | SCAN PASS | `make scan-sim` |
 | Known outputs after reset, four-state | every control output | XPROP PASS on RTL, proc form, synthesized and final netlists | `make xprop-sim` |
-| Timing models and SDCs against the flat block | within 20 ps, none optimistic | views check PASS | `make views` |
+| Timing models and SDCs against the flat block, three modes | within 20 ps, none optimistic | views check PASS | `make views` |
 
-Cells: 28,143 synthesized, 34,534 placed, 653,930 um2. Before-and-after figures of 1.1 and 1.2,
-by group and by unit, are in runs/2026-12-23-release-1.2-run.rst.
+Cells: 28,143 synthesized, 35,950 placed, 660,059 um2. Before-and-after figures of 1.2 and 1.3 are in runs/2026-12-24-release-1.3-run.rst.
 
 ## Status
 
 Closed:
-- The RTL with the 1.1 function in the sources, the reference model, the Murphi models of the
-  replay protocol, the top-level bench (twelve runs), the unit benches and a power bench.
-- The flow from RTL to GDS with scan chains that all end on a register with a reset, the clock
-  tree, clock trunks on Metal4 and Metal5, repair at global route and a routed repair stage.
-- The full sign-off and the project's own checks, each seen to fail on a planted fault
-  (`make check-faults`).
-- The hand-off views with their check, the pin order and the integration notes.
-- The equivalence of the three units that changed for 1.2 (`replay_ring`, `csr`,
-  `replay_ctrl`) with their 1.1 sources, clock gates modelled as enables: bounded from reset over
-  each unit's depth and proved for every reachable state in SymbiYosys, each with a control that
-  must differ (`make equiv equiv-controls`, runs/2026-12-24-equivalence-1.1-1.2.rst).
-- `signoff run --release` on the results of a clean `make signoff` of 0a6345c, whose figures
-  equal those of the release run: `SIGNOFF PASS`, mutants 28 of 30 by the locked bench alone
-  (runs/2026-12-24-release-1.2-repeat-and-release-bars.rst).
+- The RTL with the 1.1 function in the sources (unchanged since 1.2), the reference model, the
+  Murphi models of the replay protocol, the top-level bench (twelve runs), the unit benches, a
+  power bench, and at 150 MHz five runs of the top bench and an own NAK-latency bench
+  (`make rate150-check`).
+- Mode `func150` with its own budgets and bounds, the bound check of every mode
+  (`make bound-check`), and hand-off views of all three modes.
+- The flow from RTL to GDS repairing to `func150`, with a clock tree sized by load and balanced
+  across its clock gates, spare cells (`make spare-check`), scan chains, trunks on Metal4 and
+  Metal5, and a routed repair stage.
+- Every sign-off check at both rates on the database of 8b028ed, and the project's own checks on
+  it (runs/2026-12-24-release-1.3-run.rst). Workload power at 150 MHz: `make rate-power`.
+- The equivalence of the units changed for 1.2 with their 1.1 sources (`make equiv`); no unit
+  changed in 1.3.
 
 Open:
-- The top, `mfec`, is not compared with 1.1 formally: its change is the wiring of `scan_en` to
-  two unit ports, and the miter supports one clock only.
-- At the release bars, the saturation compare of the FRAMES_REPLAY counter (mutant 6) survives
-  the locked bench; the power bench kills it in the full run.
+- The plan's clock slew (140 ps) and skew (0.60 ns) targets: 144.9 ps and 0.619 ns, in
+  signoff/pending. The tree fix of 3093293 met both but its build missed `func150` setup by
+  0.18 ns (runs/2026-12-24-release-1.3-second-full-run.rst).
+- The top bench's `workload` and `nak_latency` runs fail at 6.666 ns for reasons inside the
+  bench (`make bench150-locked`, in signoff/pending).
+- `make check-faults` was not run on the 1.3 results; the new checks were each seen to fail on
+  planted faults on earlier databases.
+- The top, `mfec`, is not compared with 1.1 formally, and mutant 6 (FRAMES_REPLAY saturation)
+  survives the locked bench at the release bars.
 
 The known weaknesses of the design and its checks are listed in the integration notes
 (doc/integration.rst, section Known weaknesses). Release 1.1 is rebuilt from tag v1.1, whose
@@ -81,8 +89,12 @@ Yices, rumur (for `make model`) and the sign-off command `signoff`, with the IHP
 | `.ci/run` | The CI test: `make ci` |
 | `make ci` | Model tests, unit benches, sign-off lock, design, bench, coverage and mutants, the flow through placement with its checks, and the early sign-off run |
 | `make` | The flow from RTL to GDS in `build/flow/` (about 25 minutes at 8 threads) |
-| `make signoff` | The flow to GDS, scan shift and reset simulations, views, pin and abstract checks, the full sign-off, the reserved-track DRC, the compliance report, the power breakdown and the equivalence checks (about an hour) |
+| `make signoff` | The flow to GDS, scan shift and reset simulations, views, pin and abstract checks, the full sign-off, the reserved-track DRC, the compliance report, the power breakdown, the bound, spare and 150 MHz checks, the power at 150 MHz and the equivalence checks (about 70 minutes) |
 | `make equiv` | The units changed since 1.1 against their 1.1 sources in SymbiYosys; `make equiv-controls` plants a narrowed gate enable in each, which must differ |
+| `make rate-power` | Workload power of the final netlist at `RATE_POWER_PERIOD` (default 6.664 ns) over the run's own traffic window |
+| `make rate150-check` | The 150 MHz bench figures (throughput, NAK and video bus latency) from a sign-off run |
+| `make bench150-locked` | The top bench's two runs that fail at 6.666 ns, a listed miss |
+| `make bound-check`, `make spare-check` | Each mode's bounds against its period; the spare cells in the routed database |
 | `make power-breakdown` | Workload power by group, unit, register, clock branch and buffer, from a sign-off run |
 | `make views` | The hand-off views and their check |
 | `make check-faults` | Each project check on a planted fault and on a clean copy |
@@ -94,6 +106,15 @@ The specification is in `doc/`: `plan.rst` (design, clocking and power, floorpla
 `protocol_models.rst`. `runs/` holds the table of runs and a record of each.
 
 ## Release notes
+
+1.3 (commit 7b100be; not signed off, see Status)
+- Mode `func150`: `clk` at 6.667 ns for a 7.2 GBd link, budgets as shares of the period, on the
+  outline, pins and pin order of 1.2. Function and RTL unchanged.
+- Workload power 60.63 mW at 7.5 ns (1.2: 63.96) and 68.13 mW at 6.664 ns (1.2: 71.86).
+- Clock tree sized by load with delayed early branches: skew 0.619 ns (1.2: 0.727), slew
+  144.9 ps (1.2: 146.8).
+- 82 groups of spare cells, listed in the integration notes. New views: `mfec_func150.sdc` and
+  its models at three corners.
 
 1.2 (tag v1.2, commit 06a2d4d)
 - Workload power 63.96 mW, from 74.66 mW in 1.1: clock gates on the replay ring's capture
