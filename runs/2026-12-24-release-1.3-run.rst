@@ -7,8 +7,13 @@ of the clean ``make signoff`` of 8b028ed (run record *Release 1.3 first full run
 06:21 to 07:37 UTC). Its only failing check was ``record``, against the figures of 1.2; the
 configuration of 7b100be, with runs/signoff.csv of that run and the tree targets as goals, was
 then run by ``signoff run`` on the same results. A ``signoff run --record`` of the same results
-wrote the same runs/signoff.csv. A clean ``make signoff`` of 7b100be itself was started at
-09:33 UTC; its outcome is recorded below when it has ended.
+wrote the same runs/signoff.csv. That run gave::
+
+    OPEN  goals        7 of 9 items passed, 0 s
+    SIGNOFF OPEN mfec (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+so every check passed, ``record`` among them, and only the two tree goals stand open, as listed in
+signoff/pending. A clean ``make signoff`` of 7b100be itself was started at 09:33 UTC.
 
 Before and after
 ----------------
