@@ -13,7 +13,10 @@ wrote the same runs/signoff.csv. That run gave::
     SIGNOFF OPEN mfec (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
 
 so every check passed, ``record`` among them, and only the two tree goals stand open, as listed in
-signoff/pending. A clean ``make signoff`` of 7b100be itself was started at 09:33 UTC.
+signoff/pending. ``signoff run --release`` on the same results, where nothing may stand open,
+gave ``SIGNOFF FAIL mfec (not signed off): 29 passed; failed: goals``: the release bars of
+coverage and mutants passed, and only the two open tree goals failed. A clean ``make signoff`` of
+7b100be itself was started at 09:33 UTC and had reached the DRC deck when this record was written.
 
 Before and after
 ----------------
