@@ -15,8 +15,10 @@ wrote the same runs/signoff.csv. That run gave::
 so every check passed, ``record`` among them, and only the two tree goals stand open, as listed in
 signoff/pending. ``signoff run --release`` on the same results, where nothing may stand open,
 gave ``SIGNOFF FAIL mfec (not signed off): 29 passed; failed: goals``: the release bars of
-coverage and mutants passed, and only the two open tree goals failed. A clean ``make signoff`` of
-7b100be itself was started at 09:33 UTC and had reached the DRC deck when this record was written.
+coverage and mutants passed, and only the two open tree goals failed. The clean ``make signoff`` of 7b100be itself (fresh clone, started 09:33 UTC) then gave
+``SIGNOFF OPEN mfec (not signed off): 29 passed; open: goals`` at about 10:45 UTC, with the same
+figures as the 8b028ed run. Its project checks after the sign-off step were still running when
+this record was written.
 
 Before and after
 ----------------

@@ -11,7 +11,7 @@ a 7.2 GBd link (`clk` at 150 MHz, mode `func150`).
 
 Release 1.3 adds the 7.2 GBd rate on the outline, pins and pin order of release 1.2, with a clock
 tree sized by load and balanced across its clock gates, and 82 groups of spare cells.
-Release 1.3 is **not signed off**: every sign-off limit holds at both rates on one database, with the power goal met, but the plan's clock slew and skew targets, now goals of the sign-off, stand open (144.9 ps against 140, 0.619 ns against 0.60). The database is that of the clean `make signoff` of commit 8b028ed, whose flow 7b100be keeps; 7b100be's configuration on its results gives `SIGNOFF OPEN` (29 passed, open: goals). The figures below are from that run
+Release 1.3 is **not signed off**: every sign-off limit holds at both rates on one database, with the power goal met, but the plan's clock slew and skew targets, now goals of the sign-off, stand open (144.9 ps against 140, 0.619 ns against 0.60). The database is that of the clean `make signoff` of commit 8b028ed, whose flow 7b100be keeps; 7b100be's configuration on its results, and the clean `make signoff` of 7b100be itself, give `SIGNOFF OPEN` (29 passed, open: goals). The figures below are from that run
 (runs/2026-12-24-release-1.3-run.rst).
 
 | Target | Specification | 1.3 | Check |
