@@ -27,7 +27,7 @@ module frame_gearbox (
   // already in their output positions.
   logic [95:0] unit;
   logic        unit_valid;
-  logic        unit_special;          // equal to the fill or the escape word
+  logic        unit_special;          // equal to the fill or the escape word of the present FILL
   logic        escape_sent;
   logic [11:0] below;
   logic [95:0] window;
@@ -52,14 +52,18 @@ module frame_gearbox (
   assign fill_event = need && !unit_valid;
   assign escape_event = need && escape_now;
 
-  // SPECIAL WORD MATCH ON THE FIFO HEAD
+  // SPECIAL WORD MATCH ON THE UNIT
+  // The unit is compared with the FILL of the cycle that places it, the same FILL that the escape
+  // word's bytes take, so a FILL write while a word waits in the unit decides both alike.
   logic [11:0] byte_fill;
   logic [11:0] byte_escape;
 
   for (genvar k = 0; k < 12; k++) begin : g_match
-    assign byte_fill[k] = (head_word[8*k +: 8] == fill_byte);
-    assign byte_escape[k] = (head_word[8*k +: 8] == ~fill_byte);
+    assign byte_fill[k] = (unit[8*k +: 8] == fill_byte);
+    assign byte_escape[k] = (unit[8*k +: 8] == ~fill_byte);
   end
+
+  assign unit_special = (&byte_fill) || (&byte_escape);
 
   // UNIT ROTATED TO THE OFFSET
   logic [11:0] offset;                // one-hot, first byte of the next unit
@@ -97,7 +101,6 @@ module frame_gearbox (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unit_valid <= 1'b0;
-      unit_special <= 1'b0;
       escape_sent <= 1'b0;
       below <= 12'd1;
       active_out <= 1'b0;
@@ -105,7 +108,6 @@ module frame_gearbox (
     end else begin
       if (head_pop) begin
         unit_valid <= 1'b1;
-        unit_special <= (&byte_fill) || (&byte_escape);
         escape_sent <= 1'b0;
       end else if (consume) begin
         unit_valid <= 1'b0;
