@@ -82,8 +82,8 @@ Metal5 marker and no violation.
        release frames that the far end never got. A packet begun during a ``clk`` reset was pushed
        after it.
      - Medium
-     - After its own reset the parser drops bytes up to the first ``bc_last``. It drops any packet
-       during which the ``clk`` domain was in reset.
+     - After its own reset the parser drops bytes up to the first ``bc_last``. It drops every packet
+       with a byte taken while the ``clk`` domain was in reset.
      - Bench run reset_bc, releasing the reset at every byte of a register write whose tail forms a
        valid ACK, and reset_clk with a packet that straddles the release
    * - R7

@@ -430,14 +430,22 @@ Far end
 The receiver at the other end of the link waits for one sequence number, called expected here,
 and must do the following.
 
-- Take frames in sequence order and deliver each once, since replays and resends are copies.
+- Deliver frames in sequence order, each once, since replays and resends are copies. Keep every
+  frame that arrives 1 to 15 ahead of expected, and deliver it once the frames before it have
+  arrived. The block replays only a NAKed frame, so every live frame sent after a loss arrives
+  ahead. A far end that drops such frames does not regain the link rate after a loss.
 - Classify every frame that decodes by d = (seq - expected) mod 256 and answer it as in the table
   below. The split S between frames ahead and frames behind may lie anywhere from 16 to 240,
   because a frame can be at most 15 ahead of expected (the window holds 16 frames) and a copy at
   most 16 behind.
-- Answer every frame, with an ACK or NAK that reaches the block's back-channel pins within 16
-  frame times (1,024 cycles) of the frame's end, since the ring holds 16 frames. A NAK sent for a
-  missing frame mark counts from the time that mark was due.
+- Answer every frame with an ACK or NAK whose last byte reaches the block's back-channel pins
+  within 16 frame times (1,024 cycles) of the frame's end. The quiet time after a restart is
+  derived from this bound. A NAK sent for a missing frame mark counts from the time that mark was
+  due.
+- To keep the full rate, answer within 14 frame times (896 cycles) of the frame's end, counted to
+  the last byte at the pins. Later answers still deliver every frame, but the window fills before
+  they take effect, and every decision made with a full window resends the oldest frame in place
+  of a live one. ``in_ready`` then throttles the camera.
 - Detect a restart within 2 frame times of the first missing frame mark (``phy_sof``), and from
   then on send nothing for the old sequence. Until then it may NAK its expected frame at a missing
   mark.
@@ -456,7 +464,7 @@ and must do the following.
      - The expected frame, delivered
      - ACK(seq)
    * - 1 to S - 1
-     - Ahead, so a frame was lost
+     - Ahead, so a frame was lost. Kept until the frames before it arrive
      - NAK(expected)
    * - S to 255
      - Behind, a copy of a frame already delivered
@@ -464,6 +472,15 @@ and must do the following.
    * - (any)
      - Does not decode
      - NAK(expected)
+
+The rate budget follows from the frame timing. A frame's decision edge lies 72 cycles before its
+end (9 cycles to word 0, then 63 words), and the decision 16 frame times later, 952 cycles after
+the frame's end, needs the frame's slot in the ring. An ACK that takes effect at that edge does
+not change the decision (*Muskingum-FEC interface*, section Requests that meet), so it must take
+effect by the edge before. It takes effect at the 4th or 5th ``clk`` edge after its push, and the
+push comes at the ``bc_clk`` edge after its last byte, which is up to 10 cycles in all at 150 MHz.
+The last byte must therefore reach the pins by about 941 cycles after the frame's end. The budget
+of 14 frame times leaves 45 cycles of that for the receiver.
 
 A copy must be answered too. If every ACK of a full window is lost, the block resends its oldest
 frame at every decision. A far end that ignored copies would never answer, no live frame would
@@ -481,7 +498,8 @@ the quiet time must last until no message for the old sequence can still arrive.
 - The frame cut by the reset already had its mark, so the first missing mark is due at most one
   frame time after the ``clk`` domain enters reset, 2 ``clk`` edges after ``rst_n`` falls.
 - The far end detects the restart at most 2 frame times after that mark.
-- Its last message for the old sequence reaches the pins at most 16 frame times later.
+- Its last message for the old sequence reaches the pins at most 16 frame times later, the answer
+  bound of section Far end.
 
 Old messages can therefore arrive up to 1 + 2 + 16 = 19 frame times after the reset takes effect.
 The quiet time starts at the release, which is at least 8 cycles later, so 19 frame times is the
@@ -500,10 +518,15 @@ Resets
 - Both clocks must run while either reset is low.
 - Each reset must stay low for at least 8 cycles of its own clock.
 - Whenever both resets are low at the same time, as at power-on, they must stay low together for
-  at least 8 ``bc_clk`` cycles. The message FIFO clears its pointers only while each side sees the
-  other in reset through its synchronizer. With a shorter overlap one side can clear its pointer
-  while the other keeps its own, and the ``clk`` side then serves stale entries.
-- The pins may change at any time. Each is synchronized to its own clock inside the block.
+  at least 8 ``bc_clk`` cycles.
+- ``bc_rst_n`` must not fall within 2 ``bc_clk`` cycles (53.3 ns) after ``rst_n`` rises.
+- Apart from these rules the pins may change at any time. Each is synchronized to its own clock
+  inside the block.
+
+The message FIFO clears its pointers only while each side sees the other in reset through its
+synchronizer. With a shorter overlap, or with ``bc_rst_n`` falling while the ``bc_clk`` side still
+sees the ``clk`` domain in reset from before its release, one side clears its pointer while the
+other keeps its own, and the ``clk`` side then serves stale entries as messages.
 
 A reset of ``bc_rst_n`` alone loses at most the packets around it.
 

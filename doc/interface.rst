@@ -295,6 +295,9 @@ word E twelve bytes of (FILL XOR 0xFF).
 - M is inserted when the gearbox needs a word and the ingress FIFO is empty. With the FIFO never
   empty, no M is inserted.
 - A camera word equal to M or E is sent as E followed by the word.
+- FILL applies to a word when the gearbox places it in a frame. The word is compared with the FILL
+  of that cycle, which the E ahead of it also takes. A FILL written in the quiet time after a
+  restart therefore applies to the whole new sequence.
 - Every inserted M counts in FILL_WORDS and every inserted E in ESC_WORDS.
 
 The far end, and a testbench in its place, recovers the camera stream in these steps:
@@ -355,7 +358,8 @@ Back channel
 
 A byte is taken at a ``bc_clk`` edge where ``bc_valid`` is 1, and ``bc_last`` is 1 with the last
 byte of a packet. Gaps between bytes are allowed and have no time limit. ``bc_last`` with
-``bc_valid`` at 0 is ignored.
+``bc_valid`` at 0 is ignored. ``bc_clk`` may stop and start again while its domain is out of
+reset, between packets or within one, and the parser keeps its state meanwhile.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +393,9 @@ A packet is bad in these cases, and each bad packet counts once in PKT_ERRORS:
 - its type byte is not 0x01, 0x02 or 0x03,
 - it has no ``bc_last`` after 7 bytes.
 
-The bytes of a bad packet are dropped up to and including its ``bc_last``. The parser also drops,
+The bytes of a bad packet are dropped up to and including its ``bc_last``. A packet with no
+``bc_last`` after 7 bytes ends at its seventh byte, and the bytes after it are dropped up to and
+including the next ``bc_last`` without counting again. The parser also drops,
 without counting them, every byte up to and including the first ``bc_last`` after ``bc_rst_n`` is
 released, and every packet with a byte taken while the ``clk`` domain was in reset.
 
@@ -565,8 +571,8 @@ Requests that meet
    * - Read and write of one register in one cycle
      - The read returns the old value.
    * - FILL write while camera words flow
-     - The word from which the new FILL applies is not specified. The far end must change FILL
-       only while no camera data flow.
+     - The new FILL applies from the first word placed after the write, and the far end cannot
+       tell which word that is. The far end must change FILL only while no camera data flow.
    * - Push into a full message FIFO
      - Dropped. It cannot happen while the ``clk`` domain is out of reset.
    * - Back-channel packet with a byte taken within 2 ``clk`` cycles plus 3 ``bc_clk`` cycles
@@ -584,7 +590,8 @@ takes its first new value at the next edge, so a back-channel byte on the pins a
 ignored. Both clocks must
 run while a reset is low, and each reset must stay low for at least 8 cycles of its own clock.
 Whenever both resets are low at the same time, as at power-on, they must stay low together for
-at least 8 ``bc_clk`` cycles.
+at least 8 ``bc_clk`` cycles, and ``bc_rst_n`` must not fall within 2 ``bc_clk`` cycles (53.3 ns)
+after ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -600,7 +607,9 @@ at least 8 ``bc_clk`` cycles.
        register writes are applied, and STATUS[16] is 1. ``in_ready`` rises at R+1 and the FIFO
        takes words. Messages in the message FIFO at R are discarded without being counted. The first
        frame after the quiet time is live with sequence 0, and its word 0 is on ``phy_data`` by edge
-       R+1,290. Packets with a byte taken while the ``clk`` domain was in reset are dropped. An
+       R+1,290. Its decision is at edge R+1,280, after which STATUS[16] reads 0, and its word 0 is
+       on ``phy_data`` after edge R+1,289. An ACK or NAK that takes effect at edge R+1,280 is
+       dropped, since the window is still empty. Packets with a byte taken while the ``clk`` domain was in reset are dropped. An
        ``rst_n`` asserted during the quiet time is a new reset. The quiet time starts again from its
        own R, and the sequence restarts at 0 once, after the last quiet time.
    * - ``bc_rst_n`` alone

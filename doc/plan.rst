@@ -192,7 +192,7 @@ specification, section Back channel. ``bc_parser`` registers ``bc_valid``, ``bc_
 ``bc_data`` at the pins. It compares the CRC combinationally on the registered last byte and
 pushes the message at the next ``bc_clk`` edge with no further stage, which is what the NAK
 latency budget counts. It reads the ``clk`` domain's reset status through ``sync_2ff`` and drops
-any packet during which that domain was in reset. After its own reset it drops bytes up to and
+every packet with a byte taken while that domain was in reset. After its own reset it drops bytes up to and
 including the first ``bc_last``.
 
 Message FIFO
@@ -207,8 +207,9 @@ two synchronizer flops each way. The ``clk`` side has a registered head (``msg_v
 ``replay_ctrl`` starts from a register. The consumer takes every message in the cycle in which it
 is valid. ACK and NAK go to ``replay_ctrl``, and WRITE and ERROR go to ``csr``.
 
-The FIFO cannot fill while ``clk`` runs out of reset, because the parser pushes at most once every
-3 ``bc_clk`` cycles and the ``clk`` side pops every cycle.
+The FIFO cannot fill while ``clk`` runs out of reset. The parser can push at every ``bc_clk`` edge,
+since a single byte with ``bc_last`` ends a bad packet and pushes an ERROR, but the ``clk`` side
+pops every cycle, which is shorter.
 
 Clocks, resets and modes
 ========================
@@ -257,8 +258,9 @@ The pointers of ``bc_msg_fifo`` and their synchronizers are cleared only when bo
 reset. In each domain the pointer reset is its own reset AND the other domain's reset status,
 which reaches it through ``sync_2ff``. A domain that is reset alone keeps its pointer and stops
 pushing or popping, so no pointer jumps under the other side. This needs the two resets, when
-they are low together, to overlap long enough for each status to cross, and the interface
-specification (section Resets) sets that overlap.
+they are low together, to overlap long enough for each status to cross, and ``bc_rst_n`` not to
+fall while the ``bc_clk`` side still sees the ``clk`` domain in reset from before its release. The
+interface specification (section Resets) sets both.
 
 What each reset does at the ports, including the quiet time after ``rst_n`` and its length, is
 specified in the interface specification, section Resets. In the design:
@@ -577,8 +579,9 @@ period of 6.667 ns. The shorter period is the harder side for the latencies that
 
 At 6.666 ns the NAK latency is 80 / 6.667 = 12.0 cycles for the three back-channel bytes, 3 for
 the synchronizer with its phase, 1 for the FIFO read, 64 for a push just after a decision and 9
-from the decision to ``phy_data``, 89.0 in all against 96. The message FIFO cannot fill, since a
-message takes at least three ``bc_clk`` cycles (80 ns) and the ``clk`` side takes one a cycle.
+from the decision to ``phy_data``, 89.0 in all against 96. The message FIFO cannot fill, since the
+parser pushes at most one message a ``bc_clk`` cycle (26.7 ns) and the ``clk`` side takes one every
+6.667 ns.
 
 The trial
 ---------
