@@ -167,7 +167,7 @@ plusargs = ["+bc_phase_ns=6.1"]
 top = "mfec_tb"
 files = ["tb/mfec_tb_pkg.sv", "tb/bc_driver.sv", "tb/mfec_tb.sv"]
 plusargs = ["+test=workload +period_ns=6.664", "+test=reset_clk +period_ns=6.666", "+test=reset_bc +period_ns=6.666",
-  "+test=reset_both +period_ns=6.666", "+test=mixed +period_ns=6.666"]
+  "+test=reset_both +period_ns=6.666", "+test=mixed +period_ns=6.666", "+test=fill +period_ns=6.666"]
 
 # NAK LATENCY BENCH, 150 MHZ
 [[extra_bench]]
