@@ -1,6 +1,6 @@
 source [file dirname [info script]]/load.tcl
 set ::clock_tree_built 1
-load_stage 5_3_route_detail.odb {slow fast}
+load_stage 5_3_route_detail.odb {slow fast} routed_liberty
 source $rules_dir/padding.tcl
 source $rules_dir/layers.tcl
 set_dont_use $placement_dont_use
@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 # PARASITICS
 # From eco_extract.tcl, on the same database
 foreach corner {slow fast} {
-  read_spef -corner $corner $results_dir/5_4_eco_before.spef
+  read_spef -corner $corner $results_dir/5_4_eco_before_$corner.spef
 }
 read_mode_constraints
 remove_fillers
@@ -56,8 +56,8 @@ proc slew_violators {} {
   }
   return $pins
 }
-# Sign-off's larger capacitance raises the slew at an SRAM pin too, so an SRAM input above 80% of
-# its limit at the slow corner (0.5952 ns in its Liberty view) gets a buffer as well
+# An SRAM input above 80% of its limit at the slow corner (0.5952 ns in its Liberty view) gets a
+# buffer as well, since the nets that the repair changes are timed on estimated wires
 set sram_pin_slew_limit 0.5952
 set sram_pins {}
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "direction == input"] {
@@ -81,9 +81,8 @@ report_repair_step $repair_log "after $slew_buffers pin buffers"
 
 # CAPACITANCE AT DRIVERS
 # repair_design estimates the wires itself here (EST-0027) and left a capture flop driving 275 fF
-# of routed wire to the bank mux, which sign-off, with 12% more capacitance, read at 307.6 fF
-# against 300. A driver above 80% of its limit on this extraction therefore gets a buffer beside
-# it that takes all its loads.
+# of routed wire to the bank mux, which sign-off read at 307.6 fF against 300. A driver above 80%
+# of its limit on the routed wires therefore gets a buffer beside it that takes all its loads.
 set cap_limits [dict create]
 set liberty [open $slow_liberty]
 while {[gets $liberty line] >= 0} {
@@ -117,14 +116,21 @@ foreach inst [$block getInsts] {
 report_repair_step $repair_log "after $cap_buffers driver buffers"
 
 # REPAIR
-# Hold takes the kit's delay cells. Sign-off times the slow corner with this extraction's
-# capacitance raised by 12%, so slew and capacitance keep a 20% margin (a 10% margin left a
-# driver at 302 fF against 300).
+# Hold takes the kit's delay cells. The nets that a repair adds are timed on estimated wires,
+# which read a fanout buffer's routed load 11% low (321.6 fF against 300 at sign-off). New
+# buffers therefore start at sg13g2_buf_2, with twice that limit, slew and capacitance keep a 20%
+# margin, and the design repair runs again after the setup repair, which adds drivers of its own.
+# The setup margin covers the rerouted nets.
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+report_repair_step $repair_log "after design repair"
+repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100
+report_repair_step $repair_log "after setup repair"
+repair_design -slew_margin 20 -cap_margin 20
+report_repair_step $repair_log "after second design repair"
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
-report_repair_step $repair_log "after repair"
+report_repair_step $repair_log "after hold repair"
 
 # PLACEMENT
 # Only new and resized cells move. Every other placed cell is held while they are legalized.

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/load.tcl
 set ::clock_tree_built 1
-load_stage 5_4_eco.odb {slow fast}
+load_stage 5_4_eco.odb {slow fast} routed_liberty
 source $rules_dir/layers.tcl
 set block [ord::get_db_block]
 
@@ -17,11 +17,14 @@ write_def $results_dir/6_final.def
 write_verilog $results_dir/6_final.v
 
 # PARASITICS
+# The nominal SPEF, with the LEF's wire resistance, serves the hand-off views and power. The
+# reports read the corners' own.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -lef_res
 write_spef $results_dir/6_final.spef
+write_corner_spefs $results_dir/6_final
 foreach corner {slow fast} {
-  read_spef -corner $corner $results_dir/6_final.spef
+  read_spef -corner $corner $results_dir/6_final_$corner.spef
 }
 read_mode_constraints
 

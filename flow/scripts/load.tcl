@@ -2,9 +2,10 @@ source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 
 # Libraries, the previous stage's database, the mode's constraints and the platform's wire RC.
-# With corners, each one gets the kit's views.
-proc load_stage {checkpoint {corners {}}} {
-  global tech_lef cell_lef sram_lef slow_liberty sram_slow_liberty platform_dir results_dir corner_liberty
+# With corners, each one gets the views that the dictionary named by views gives.
+proc load_stage {checkpoint {corners {}} {views corner_liberty}} {
+  global tech_lef cell_lef sram_lef slow_liberty sram_slow_liberty platform_dir results_dir
+  upvar #0 $views corner_liberty
   read_lef $tech_lef
   read_lef $cell_lef
   read_lef $sram_lef
@@ -50,6 +51,31 @@ proc report_corners {file} {
   }
   report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $file
   report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3 >> $file
+}
+
+# The routed wires of each corner in routed_cap_scale, as SPEF files named prefix_corner.spef. One
+# extraction serves all, and each corner's file scales its capacitance unit. adjust_rc is not
+# used, because after a second extraction it scaled by the ratio to its previous factor.
+proc write_corner_spefs {prefix} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef ${prefix}_nominal.spef
+  dict for {corner scale} $::routed_cap_scale {
+    set in [open ${prefix}_nominal.spef]
+    set out [open ${prefix}_$corner.spef w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+      if {!$scaled && [regexp {^\*C_UNIT 1 PF$} $line]} {
+        set line "*C_UNIT $scale PF"
+        set scaled 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {!$scaled} { error "${prefix}_nominal.spef has no line '*C_UNIT 1 PF' to scale" }
+  }
+  file delete ${prefix}_nominal.spef
 }
 
 # Slack, startpoint and endpoint of the worst path to each of the worst endpoints

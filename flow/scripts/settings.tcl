@@ -20,6 +20,16 @@ set corner_liberty [dict create \
   slow [list $kit_views/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit_views/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib] \
   fast [list $kit_views/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit_views/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
 
+# ROUTED CORNERS
+# The routed repair and the final report time the block as the sign-off does: the platform's
+# views of the cells, which differ from the kit's (revision 0.1.3 against 0.1.4), and the routed
+# wires extracted with the rules' own resistance and the capacitance scaled to each corner.
+set routed_liberty [dict create \
+  slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit_views/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib] \
+  fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit_views/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
+set routed_cap_scale [dict create slow 1.12 fast 0.88]
+set routed_setup_margin 0.05    ;# ns, for the nets that the routed repair routes again
+
 set results_dir $::env(FLOW_RESULTS)
 set reports_dir $::env(FLOW_REPORTS)
 set rules_dir $::env(FLOW_RULES)
@@ -93,7 +103,7 @@ set spare_prefix spare
 set spare_pitch 150.0           ;# um, tile edge
 set spare_reach 160.0           ;# um, Manhattan: half a tile perimeter, 148.8, and the group centre's offset
 set spare_spread 30.0           ;# um, Manhattan, from a group's centre to each of its cells
-set spare_groups 82
+set spare_groups 84
 set spare_gates {
   sg13g2_inv_1 2
   sg13g2_buf_2 1
