@@ -40,7 +40,7 @@ signoff:
 signoff-mfec: gds scan-sim xprop-sim views pin-check
 	$(MAKE) --no-print-directory abstract-check
 	signoff run signoff/mfec.toml -j 8
-	$(MAKE) reserved-drc compliance power-breakdown bound-check spare-check rate150-check rate-power
+	$(MAKE) reserved-drc compliance power-breakdown bound-check spare-check rate150-check rate-power timing-agreement
 	$(MAKE) --no-print-directory -j 3 equiv equiv-controls
 
 include flow/checks/compliance.mk
@@ -50,6 +50,7 @@ include flow/checks/bound_check.mk
 include flow/checks/spare_check.mk
 include tests/rate150/rate150.mk
 include tests/rate150/faults.mk
+include tests/agreement/agreement.mk
 include flow/power/rate_power.mk
 include flow/views.mk
 include tests/mutants/mutants.mk

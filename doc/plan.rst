@@ -39,7 +39,8 @@ Fill and escape words and Gray map. The design follows from a few of their figur
   frames leaves it no state to restore. Replays and resends are read back from the ring as they
   were sent and pass neither the scrambler nor the encoders.
 - The gearbox inserts the sequence byte and the fill and escape words, since it is the stage
-  that sees the FIFO head.
+  that sees the FIFO head. It holds the next camera word in a unit register and compares it with
+  FILL in the cycle that places it, the cycle whose FILL the escape word takes.
 
 Units
 =====
@@ -128,7 +129,8 @@ moves one stage a cycle, with its slot kind and word index beside it.
 The ring is accessed at P5 only, once a cycle. A live word is written there and a replay word is
 read there, and the live path is delayed to match the read. A write and a read therefore never
 meet on one bank, and the accesses to a slot happen in the order of the frame slots. In a replay
-or resend slot the gearbox does not pop the FIFO and the encoders are clock-gated. A frame decided
+or resend slot the gearbox places no camera word, so it pops the FIFO only to fill an empty unit
+register, and the encoders are clock-gated. A frame decided
 at P0 puts its word 0 on ``phy_data`` 9 cycles later.
 
 The next live write to a slot always reaches P5 after the last read of that slot's replay or

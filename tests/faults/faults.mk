@@ -59,7 +59,7 @@ faults-plant:
 rate_power_case = RATE_POWER_PERIOD=7.5 RATE_POWER_SDC=constraints/mfec_func.sdc \
   RATE_POWER_RUN_LOG=$(FAULTS_DIR)/$(1)/workload.log RATE_POWER_DIR=$(FAULTS_DIR)/$(1)/rate_power
 
-check-faults: faults-plant rate150-faults-plant
+check-faults: faults-plant rate150-faults-plant check-agreement-faults
 	@rm -f $(FAULTS_SUMMARY)
 
 # Clean copy
