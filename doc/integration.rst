@@ -673,14 +673,19 @@ These stand in release 1.3. Each was found by a run, a check or a review and is 
 - The spare flops have their clock pins tied. A metal-only fix that uses one must give it a clock
   leaf, for which each group holds a spare sg13g2_buf_4, and must clear the dont_touch of any spare
   gate that it connects.
-- Fast-corner hold is the tightest figure, +0.057 ns at sign-off in release 1.3 (+0.031 in
-  1.2). The ``func150`` setup margin at the slow corner is +0.234 ns, and a rebuild with a
-  different tree (3093293) missed it by 0.183 ns on the ingress FIFO reads, where the flow's own
-  timing read +0.014 ns. The routed repair fixes
-  hold with 0.05 ns of margin on OpenROAD's extraction.
-- The routed repair's ``repair_design`` estimates wires itself (EST-0027). Drivers above 80% of
-  their capacitance limit on the routed extraction get a buffer beside them by script, and
-  sign-off's larger capacitance is covered only by that margin.
+- The tightest figures are ``func150`` setup at the slow corner, +0.060 ns, on the escape match
+  from the FILL register to the gearbox's output word, and hold at the fast corner, +0.051 ns.
+  The routed repair closes setup with 0.05 ns and hold with 0.05 ns of margin.
+- The routed repair and the final report time the block as the sign-off does, with the flow
+  platform's cell views and the extraction rules' resistance, capacitance scaled by 1.12 and 0.88.
+  ``make timing-agreement`` holds the final report within 0.005 ns of the sign-off for
+  ``func150``. The stages before routing and the hand-off views use the kit's own cell views
+  (revision 0.1.4), which read some paths up to 0.21 ns slower than the platform's (0.1.3), and
+  the views use the nominal extraction with the LEF's wire resistance.
+- The routed repair's ``repair_design`` estimates the wires that it adds (EST-0027). Drivers above
+  80% of their capacitance limit on the routed extraction get a buffer beside them by script, new
+  buffers are at least sg13g2_buf_2, and the nets that the repair routes again are checked only by
+  the final report and the sign-off.
 - The clock trunks' second route can leave markers between a trunk's via stack and a leaf wire
   that has no guides in that step. On the baseline build it ran all 64 iterations (24 min) with
   two markers left, which the routed repair then cleared. ``repair_antennas`` after an incremental

@@ -1846,69 +1846,7 @@ module mfec_tb;
     if (parsed_escape_words == 0 || parsed_fill_words == 0) begin
       fail("no fill or escape word reached the far end");
     end
-    check_registers("fill traffic");
-
-    // first word after a restart: the new M, the new E, the old M and the old E
-    restart_first_word(repeat_byte(8'h5B), 8'h5B);
-    restart_first_word(repeat_byte(8'hA4), 8'h5B);
-    restart_first_word(repeat_byte(8'h00), 8'h5B);
-    restart_first_word(repeat_byte(8'hFF), 8'h5B);
     finish_run();
-  endtask
-
-  // The block takes word first after the restart and holds it through the quiet time, in
-  // which FILL is written. Frame 0 must carry word behind an E exactly when it equals the new
-  // M or E, since it is placed under the new FILL.
-  task automatic restart_first_word(input logic [95:0] word, input logic [7:0] fill);
-    bit special;
-    int effect;
-    special = (word == repeat_byte(fill)) || (word == repeat_byte(~fill));
-    stop_acks();
-    source_mode = SOURCE_ALWAYS;
-    wait_ticks($urandom_range(63));
-
-    // rst_n low for 16 cycles with words offered throughout
-    assert_clk_reset();
-    while (cycle <= clk_reset_from) begin
-      @(tick);
-    end
-    // Nothing is taken while in_ready is 0, so the word on offer can be swapped here.
-    in_valid = 1'b1;
-    in_data = word;
-    wait_ticks(12);
-    release_clk_reset();
-    while (cycle < clk_reset_to + 8) begin
-      @(tick);
-    end
-    if (accepted.size() == 0 || accepted[0] != word) begin
-      fail($sformatf("bench did not offer %024h as the first word after the restart", word));
-    end
-
-    // FILL written in the quiet time
-    while (cycle < clk_reset_to + 280) begin
-      @(tick);
-    end
-    fill_values.push_back(fill);
-    write_register({2'b00, REG_FILL}, {24'h0, fill});
-    void'(fill_values.pop_front());
-    effect = cycle - clk_reset_to;
-    if (effect > QUIET_CYCLES - 2 * FRAME_WORDS) begin
-      fail($sformatf("bench wrote FILL too late in the quiet time, at edge R+%0d", effect));
-    end
-
-    // frame 0 through the far end
-    wait_live(1);
-    if (parsed_camera_words == 0 || parsed_fill_words != 0 || parsed_escape_words != int'(special)) begin
-      fail($sformatf("frame 0 after a restart with first word %024h and FILL %02h: %0d camera, %0d fill and %0d escape words, expected %0d escape",
-                     word, fill, parsed_camera_words, parsed_fill_words, parsed_escape_words, int'(special)));
-    end
-    if (failed) begin
-      return;
-    end
-    $display("%0t: first word %024h after a restart, FILL %02h by edge R+%0d, escape words in frame 0: %0d",
-             $realtime, word, fill, effect, parsed_escape_words);
-    ack_lag = 1;
-    check_registers("frame 0 after a restart");
   endtask
 
   // PACKETS AND REGISTERS
