@@ -175,6 +175,15 @@ top = "mfec_nak_tb"
 files = ["tb/mfec_tb_pkg.sv", "tb/rate150/mfec_nak_tb.sv"]
 plusargs = ["+period_ns=6.666"]
 
+# FILL RESTART BENCH
+# Four restarts by rst_n alone, whose first words are the new M, the new E, the old M and the old E
+# of a FILL written in the quiet time. The bench takes the first +period_ns, so each entry's period
+# comes ahead of the one that the command appends.
+[[extra_bench]]
+top = "mfec_fill_tb"
+files = ["tb/mfec_tb_pkg.sv", "tb/bc_driver.sv", "tb/fill/mfec_fill_tb.sv"]
+plusargs = ["+period_ns=7.5", "+period_ns=6.666"]
+
 # CLOCK TREE TARGETS OF RELEASE 1.3
 # The specification's plan for the 7.2 GBd rate holds the tree below the sign-off's own bars.
 [[goal]]
