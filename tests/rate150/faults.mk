@@ -27,6 +27,7 @@ define rate150_faults
 	$(call rate150_fault,rate150_nak_limit)
 	$(call rate150_fault,rate150_nak_period)
 	$(call rate150_fault,rate150_nak_not_passed)
+	$(call rate150_fault,rate150_nak_other_bench)
 	$(call rate150_fault,rate150_nak_no_log)
 	$(call rate150_fault,rate150_frame_missing)
 	$(call rate150_fault,rate150_frame_limit)

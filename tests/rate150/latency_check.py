@@ -42,12 +42,23 @@ RUNS = [
 
 # LOGS
 # The sign-off command leaves the extra benches' runs of its coverage check in coverage/lineN
+# Benches whose runs share plusargs share a log name too, so a log counts only if its opening
+# line is that of the run's bench
+def opens_as(path, run):
+    opening = TOP_OPENING if run.test else NAK_OPENING
+    lines = path.read_text(errors="replace").splitlines()
+    return any(opening.match(line.rstrip()) for line in lines)
+
+
 def find_log(run_dir, run):
-    found = sorted(run_dir.glob(f"coverage/line*/{run.log}"))
-    if not found:
+    named = sorted(run_dir.glob(f"coverage/line*/{run.log}"))
+    if not named:
         raise LogError(f"no {run.log} under {run_dir}/coverage")
+    found = [path for path in named if opens_as(path, run)]
+    if not found:
+        raise LogError(f"none of the {len(named)} logs named {run.log} under {run_dir}/coverage opens as {run.label}")
     if len(found) > 1:
-        raise LogError(f"{len(found)} logs named {run.log} under {run_dir}/coverage")
+        raise LogError(f"{len(found)} logs named {run.log} under {run_dir}/coverage open as {run.label}")
     return found[0]
 
 
