@@ -74,8 +74,8 @@ Hand-off views
 (``build/views/views_check.txt``). Scratch files stay in ``build/views/work/`` and are not part of
 the hand-off.
 
-Release 1.3 is a new layout of the function of releases 1.1 and 1.2, closed for both link rates,
-with a new clock tree and spare cells. It keeps the outline, the pins, their shapes and the pin
+Release 1.3.1 is a new layout of the function of releases 1.1 and 1.2, with the gearbox's escape
+match mended, closed for both link rates, with the clock tree and spare cells of 1.3. It keeps the outline, the pins, their shapes and the pin
 order of 1.2, which are those of 1.1. ``make pin-check`` (the routed pin table against section
 Pin order) and ``make abstract-check`` (the abstract's outline and every pin against the text of
 1.1's abstract in ``flow/checks/abstract_1.1.txt``, which 1.2 also met) confirm them in ``make
@@ -83,7 +83,7 @@ signoff``. What changes in the abstract is its obstructions on Metal5 and TopMet
 draws shape by shape from the new routing, so a chip that checked its own Metal5 and TopMetal1
 routing against the 1.2 abstract must check it again. Metal1 to Metal4 stay covered over the
 whole outline as before. The timing models, the SPEF, the netlists and the SDCs' reference
-registers are the new layout's own and replace those of 1.2, and mode ``func150`` gains its own
+registers are the new layout's own and replace those of 1.3, and mode ``func150`` has its own
 SDC and models.
 
 .. list-table::
@@ -323,7 +323,7 @@ arrival at its clock pin beside the mean of the flops that capture its read data
 The mean arrival is the reference from which the port budgets count. The chip's clock tree takes
 the mean arrival of each clock at each corner as the insertion delay of the block's clock pin, so
 that the chip's registers on the block's ports are balanced with the block's port registers. In
-the database of release 1.3 (the run of 8b028ed, runs/2026-12-24-release-1.3-first-full-run.rst)
+the database of release 1.3.1 (the clean run of 144a0ac, runs/2026-12-24-release-1.3.1-run.rst)
 the report gives, in ps:
 
 .. list-table::
@@ -338,36 +338,35 @@ the report gives, in ps:
      - Skew
    * - ``clk``
      - slow
-     - 5,359
-     - 2,654
-     - 2,830
-     - 3,199
-     - 545
+     - 5,358
+     - 2,734
+     - 2,969
+     - 3,386
+     - 652
    * - ``clk``
      - fast
-     - 5,359
-     - 1,122
-     - 1,199
-     - 1,328
-     - 207
+     - 5,358
+     - 1,092
+     - 1,167
+     - 1,303
+     - 211
    * - ``bc_clk``
      - slow
      - 421
-     - 857
-     - 946
-     - 983
+     - 861
+     - 953
+     - 987
      - 127
    * - ``bc_clk``
      - fast
      - 421
-     - 366
-     - 404
-     - 420
-     - 54
+     - 346
+     - 381
+     - 393
+     - 48
 
-The port registers lie within 273 ps (``clk``) and 36 ps (``bc_clk``) of the mean at the slow
-corner. The sign-off, on its own extraction, reads the ``clk`` skew as 0.619 ns and the
-port-register spread as 0.328 ns.
+The port registers lie within 235 ps (``clk``) and 16 ps (``bc_clk``) of the mean at the slow
+corner. The sign-off reads the same ``clk`` skew, 0.652 ns, and port-register spread, 0.235 ns.
 
 Frames and back channel
 =======================
@@ -632,7 +631,7 @@ budgets of 10.0 ns in and out, and the other ports keep their functional budgets
 Spare cells
 ===========
 
-From release 1.3 the block holds 82 groups of spare cells for metal-only changes, one near the
+The block holds 84 groups of spare cells for metal-only changes, one near the
 centre of each 149.6 by 148.0 um tile of the core that has rows of its own, so every register is
 within 160 um (Manhattan) of a group. Each group holds two sg13g2_inv_1, an sg13g2_buf_2, an
 sg13g2_buf_4, two sg13g2_nand2_1, two sg13g2_nor2_1, an sg13g2_a21oi_1, an sg13g2_o21ai_1, an
@@ -654,7 +653,7 @@ The groups of the released database, with the centre of each:
 Known weaknesses
 ================
 
-These stand in release 1.3. Each was found by a run, a check or a review and is not fixed.
+These stand in release 1.3.1. Each was found by a run, a check or a review and is not fixed.
 
 - The workload power comes from each pin's toggle rate and duty, and a Liberty ``when``
   condition is weighted by the product of its pins' duties. Correlated pins are therefore
@@ -682,6 +681,9 @@ These stand in release 1.3. Each was found by a run, a check or a review and is 
   ``func150``. The stages before routing and the hand-off views use the kit's own cell views
   (revision 0.1.4), which read some paths up to 0.21 ns slower than the platform's (0.1.3), and
   the views use the nominal extraction with the LEF's wire resistance.
+- The fill restart bench tests one FILL value (0x5B), written once at edge R+280, after restarts
+  by ``rst_n`` alone, and the FILL before it is always the reset value 0x00. A FILL write while a
+  word waits in the gearbox outside a restart is tested only in the gearbox's unit bench.
 - The routed repair's ``repair_design`` estimates the wires that it adds (EST-0027). Drivers above
   80% of their capacitance limit on the routed extraction get a buffer beside them by script, new
   buffers are at least sg13g2_buf_2, and the nets that the repair routes again are checked only by

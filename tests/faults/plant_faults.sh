@@ -68,11 +68,11 @@ python3 "$here/plant_netlist.py" --netlist "$clean/results/6_final.v" --out "$fa
   --chains "$clean/reports/scan_chains.txt" --chain 2 --pin SCD --value "1'b0" \
   --expect "$faults_dir/scan_chain/expect.txt" --expect-line "SCAN FAIL" --expect-line "scan-sim: FAIL"
 
-# Chain 6 ends on an enable register whose RESET_B is tied high
+# Chain 3 ends on an enable register whose RESET_B is tied high
 prepare xprop_final
 python3 "$here/plant_netlist.py" --netlist "$clean/results/6_final.v" --out "$faults_dir/xprop_final/results/6_final.v" \
-  --chains "$clean/reports/scan_chains.txt" --chain 6 --end-without-reset \
-  --expect "$faults_dir/xprop_final/expect.txt" --expect-line "final: XPROP FAIL: scan_out[6] is " --expect-line "xprop-sim: FAIL: final"
+  --chains "$clean/reports/scan_chains.txt" --chain 3 --end-without-reset \
+  --expect "$faults_dir/xprop_final/expect.txt" --expect-line "final: XPROP FAIL: scan_out[3] is " --expect-line "xprop-sim: FAIL: final"
 
 prepare xprop_synth
 python3 "$here/plant_netlist.py" --netlist "$clean/results/1_synth.v" --out "$faults_dir/xprop_synth/results/1_synth.v" \
