@@ -407,3 +407,33 @@ timed. Each row's record is the file named.
      - 0
      - 660,059 um2
      - 2026-12-24-release-1.3-run.rst
+   * - Development build of the gearbox fix, flow's own routed timing (``--only timing``)
+     - a25364f RTL, 7b100be flow with 84 spare groups
+     - sign-off: FAIL (slack, electrical)
+     - -0.024 (``func150``; flow read +0.036)
+     - -0.024
+     - +0.068 (fast)
+     - 
+     - 
+     - 
+     - 2026-12-24-routed-timing-gap.rst
+   * - Same routed database, routed repair on the sign-off's timing basis (``--only timing``)
+     - 15715a0
+     - sign-off: timing PASS
+     - +0.060 (``func150``; flow +0.060)
+     - 0
+     - +0.051 (fast; flow +0.051)
+     - 
+     - 
+     - 
+     - 2026-12-24-routed-timing-gap.rst
+   * - Release 1.3.1, clean ``make signoff``
+     - 144a0ac
+     - GDS, full sign-off, SIGNOFF OPEN (goals)
+     - +0.060 (``func150``)
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 667,305 um2
+     - 2026-12-24-release-1.3.1-run.rst

@@ -7,29 +7,37 @@ replay on a negative acknowledgment, and drives a PAM4 PHY with 48 Gray-coded sy
 is one flat block in IHP SG13G2, closed for a 6.4 GBd link (`clk` at 133.33 MHz, mode `func`) and
 a 7.2 GBd link (`clk` at 150 MHz, mode `func150`).
 
-<img src="doc/layout.png" width="600" alt="Routed layout of release 1.3, SRAM stacks at the west and east edges">
+<img src="doc/layout.png" width="600" alt="Routed layout of release 1.3.1, SRAM stacks at the west and east edges">
 
-Release 1.3 adds the 7.2 GBd rate on the outline, pins and pin order of release 1.2, with a clock
-tree sized by load and balanced across its clock gates, and 82 groups of spare cells.
-Release 1.3 is **not signed off**: every sign-off limit holds at both rates on one database, with the power goal met, but the plan's clock slew and skew targets, now goals of the sign-off, stand open (144.9 ps against 140, 0.619 ns against 0.60). The database is that of the clean `make signoff` of commit 8b028ed, whose flow 7b100be keeps; 7b100be's configuration on its results, and the clean `make signoff` of 7b100be itself, give `SIGNOFF OPEN` (29 passed, open: goals). The figures below are from that run
-(runs/2026-12-24-release-1.3-run.rst).
+Release 1.3 added the 7.2 GBd rate on the outline, pins and pin order of release 1.2. Release
+1.3.1 is its new layout with two fixes: the gearbox compares each camera word with the FILL in
+force when it places the word in a frame, and the routed repair and the flow's final report time
+the block as the sign-off does. The block has 84 groups of spare cells.
 
-| Target | Specification | 1.3 | Check |
+Release 1.3.1 is **not signed off**: every sign-off limit holds at both rates, with the power goal
+met, but the plan's clock skew target, a goal of the sign-off, stands open (0.652 ns against
+0.60). The figures below are from the clean `make signoff` of commit 144a0ac (fresh clone, 21:15
+to 22:28 UTC), which gave `SIGNOFF OPEN mfec (not signed off): 29 passed; open: goals`
+(runs/2026-12-24-release-1.3.1-run.rst).
+
+| Target | Specification | 1.3.1 | Check |
 |---|---|---|---|
-| Power, workload at 6.4 GBd, typical | at most 67.0 mW | 60.63 mW (1.2: 63.96) | sign-off `power`, `goals` |
-| Power, workload at 7.2 GBd, typical | no goal | 68.13 mW at 6.664 ns (1.2: 71.86) | `make rate-power` |
+| Power, workload at 6.4 GBd, typical | at most 67.0 mW | 61.27 mW (1.3: 60.63) | sign-off `power`, `goals` |
+| Power, workload at 7.2 GBd, typical | no goal | 68.85 mW at 6.664 ns (1.3: 68.13) | `make rate-power` |
 | Throughput | at most 64 cycles a frame | 64.00 at both rates | bench `workload` |
 | NAK latency | at most 96 cycles | 86.67 at 7.5 ns, 88.00 at 6.666 ns | bench `nak_latency`, NAK bench |
 | Video bus latency | exactly 2 cycles | 2 at both rates | bench runs |
-| Setup slack, func150, slow / typical / fast | >= 0 | +0.234 / +1.921 / +2.375 ns | sign-off `slack` |
-| Setup slack, func, slow / typical / fast | >= 0 | +1.067 / +2.337 / +2.792 ns | sign-off `slack` |
-| Setup slack, shift, slow | >= 0 | +23.518 ns | sign-off `slack` |
-| Hold slack, func and func150 / shift, fast | >= 0 | +0.057 / +0.072 ns | sign-off `slack` |
+| Escape of a word held across a FILL write | E ahead of a word equal to the new M or E | four restarts pass at 7.5 and 6.666 ns | fill restart bench, `frame_gearbox_tb` |
+| Setup slack, func150, slow / typical / fast | >= 0 | +0.060 / +1.891 / +2.369 ns | sign-off `slack` |
+| Setup slack, func, slow / typical / fast | >= 0 | +0.893 / +2.308 / +2.785 ns | sign-off `slack` |
+| Setup slack, shift, slow | >= 0 | +23.483 ns | sign-off `slack` |
+| Hold slack, all modes, slow / typical / fast | >= 0 | +0.105 / +0.073 / +0.051 ns | sign-off `slack` |
+| Flow's final timing against the sign-off, func150 | within 0.005 ns | within 0.002 ns | `make timing-agreement` |
 | Port budgets, both rates | shares of the period | met | sign-off `slack`, `sdc` |
-| Port register skew, `clk` | at most 0.5 ns | 0.328 ns | sign-off `clocks` |
-| Clock slew at the registers, typical | at most 150 ps (plan: 140) | 144.9 (open) ps | sign-off `clocks` |
-| Clock skew / insertion, slow | plan: 0.60 / 3.4 ns | 0.619 (open) / 2.922 ns | sign-off `clocks` |
-| Static IR drop | at most 3% a rail | 0.16% (1.90 mV) | sign-off `ir` |
+| Port register skew, `clk` | at most 0.5 ns | 0.235 ns | sign-off `clocks` |
+| Clock slew at the registers, typical | at most 150 ps (plan: 140) | 121.0 ps | sign-off `clocks`, `goals` |
+| Clock skew / insertion, slow | plan: 0.60 / 3.4 ns | 0.652 (open) / 2.969 ns | sign-off `clocks`, `goals` |
+| Static IR drop | at most 3% a rail | 0.155% (1.86 mV) | sign-off `ir` |
 | Die area | 2,236,000 to 2,238,800 um2 | 2,237,373 um2 | sign-off `goals` |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | Line and branch coverage, own bench | 90% each | 100% lines, 97.9% branches | sign-off `coverage` |
@@ -38,40 +46,46 @@ Release 1.3 is **not signed off**: every sign-off limit holds at both rates on o
 | Reserved Metal5 tracks, TopMetal2, trunks, padding | compliance rules 1 to 4 | all four pass | `make compliance` |
 | Chip wire on every reserved track | no DRC error | reserved drc: PASS | `make reserved-drc` |
 | Bounds of each mode within its period | every `set_max_delay` | bound check: PASS | `make bound-check` |
-| Spare cells | 82 groups, reach 160 um | 82 groups, 984 gates, 164 flops, farthest register 150.9 um | `make spare-check` |
+| Spare cells | every register within 160 um of a group | 84 groups, 1,008 gates, 168 flops, farthest register 153.8 um | `make spare-check` |
 | Scan shift through all eight chains | every bit | SCAN PASS | `make scan-sim` |
 | Known outputs after reset, four-state | every control output | XPROP PASS on RTL, proc form, synthesized and final netlists | `make xprop-sim` |
 | Timing models and SDCs against the flat block, three modes | within 20 ps, none optimistic | views check PASS | `make views` |
 
-Cells: 28,143 synthesized, 35,950 placed, 660,059 um2. Before-and-after figures of 1.2 and 1.3 are in runs/2026-12-24-release-1.3-run.rst.
+Cells: 28,181 synthesized, 36,621 placed, 667,305 um2. Before-and-after figures of 1.3 and 1.3.1
+are in runs/2026-12-24-release-1.3.1-run.rst.
 
 ## Status
 
 Closed:
-- The RTL with the 1.1 function in the sources (unchanged since 1.2), the reference model, the
-  Murphi models of the replay protocol, the top-level bench (twelve runs), the unit benches, a
-  power bench, and at 150 MHz five runs of the top bench and an own NAK-latency bench
-  (`make rate150-check`).
+- The RTL with the 1.1 function in the sources and the gearbox's escape match mended, the
+  reference model, the Murphi models of the replay protocol, the top-level bench (twelve runs),
+  the unit benches, a power bench, a fill restart bench at both rates, and at 150 MHz five runs
+  of the top bench and an own NAK-latency bench (`make rate150-check`).
 - Mode `func150` with its own budgets and bounds, the bound check of every mode
   (`make bound-check`), and hand-off views of all three modes.
 - The flow from RTL to GDS repairing to `func150`, with a clock tree sized by load and balanced
   across its clock gates, spare cells (`make spare-check`), scan chains, trunks on Metal4 and
-  Metal5, and a routed repair stage.
-- Every sign-off check at both rates on the database of 8b028ed, and the project's own checks on
-  it (runs/2026-12-24-release-1.3-run.rst). Workload power at 150 MHz: `make rate-power`.
-- The equivalence of the units changed for 1.2 with their 1.1 sources (`make equiv`); no unit
-  changed in 1.3.
+  Metal5, and a routed repair stage that times the block as the sign-off does
+  (`make timing-agreement`).
+- Every sign-off check at both rates on the database of 144a0ac, and the project's own checks on
+  it, as listed in runs/2026-12-24-release-1.3.1-run.rst. Workload power at 150 MHz:
+  `make rate-power`.
+- The equivalence of the units changed for 1.2 with their 1.1 sources (`make equiv`).
 
 Open:
-- The plan's clock slew (140 ps) and skew (0.60 ns) targets: 144.9 ps and 0.619 ns, in
-  signoff/pending. The tree fix of 3093293 met both but its build missed `func150` setup by
-  0.18 ns (runs/2026-12-24-release-1.3-second-full-run.rst).
+- The plan's clock skew target (0.60 ns): 0.652 ns, in signoff/pending. The tree fix of 3093293
+  met it but its build missed `func150` setup by 0.18 ns
+  (runs/2026-12-24-release-1.3-second-full-run.rst); that tree was not tried with the present
+  routed repair.
 - The top bench's `workload` and `nak_latency` runs fail at 6.666 ns for reasons inside the
   bench (`make bench150-locked`, in signoff/pending).
-- `make check-faults` was not run on the 1.3 results; the new checks were each seen to fail on
-  planted faults on earlier databases.
-- The top, `mfec`, is not compared with 1.1 formally, and mutant 6 (FRAMES_REPLAY saturation)
-  survives the locked bench at the release bars.
+- The clean `make signoff` of 144a0ac stopped at `make rate150-check`, which found two logs of
+  one name once the fill restart bench was added. The check was mended (4667e83), and it, the
+  150 MHz power, the timing agreement and the equivalence checks were run on the same results and
+  pass, as does `make check-faults` (77 results). No clean `make signoff` of the final commit was
+  run; only checks and documents changed after 144a0ac.
+- The top, `mfec`, is not compared with 1.1 formally, and `frame_gearbox` changed in 1.3.1 by
+  design. Mutant 6 (FRAMES_REPLAY saturation) survives the locked bench at the release bars.
 
 The known weaknesses of the design and its checks are listed in the integration notes
 (doc/integration.rst, section Known weaknesses). Release 1.1 is rebuilt from tag v1.1, whose
@@ -89,12 +103,13 @@ Yices, rumur (for `make model`) and the sign-off command `signoff`, with the IHP
 | `.ci/run` | The CI test: `make ci` |
 | `make ci` | Model tests, unit benches, sign-off lock, design, bench, coverage and mutants, the flow through placement with its checks, and the early sign-off run |
 | `make` | The flow from RTL to GDS in `build/flow/` (about 25 minutes at 8 threads) |
-| `make signoff` | The flow to GDS, scan shift and reset simulations, views, pin and abstract checks, the full sign-off, the reserved-track DRC, the compliance report, the power breakdown, the bound, spare and 150 MHz checks, the power at 150 MHz and the equivalence checks (about 70 minutes) |
+| `make signoff` | The flow to GDS, scan shift and reset simulations, views, pin and abstract checks, the full sign-off, the reserved-track DRC, the compliance report, the power breakdown, the bound, spare and 150 MHz checks, the power at 150 MHz, the timing agreement and the equivalence checks (about 75 minutes) |
 | `make equiv` | The units changed since 1.1 against their 1.1 sources in SymbiYosys; `make equiv-controls` plants a narrowed gate enable in each, which must differ |
 | `make rate-power` | Workload power of the final netlist at `RATE_POWER_PERIOD` (default 6.664 ns) over the run's own traffic window |
 | `make rate150-check` | The 150 MHz bench figures (throughput, NAK and video bus latency) from a sign-off run |
 | `make bench150-locked` | The top bench's two runs that fail at 6.666 ns, a listed miss |
 | `make bound-check`, `make spare-check` | Each mode's bounds against its period; the spare cells in the routed database |
+| `make timing-agreement` | The flow's final slack of `func150` against a sign-off run's, within 0.005 ns |
 | `make power-breakdown` | Workload power by group, unit, register, clock branch and buffer, from a sign-off run |
 | `make views` | The hand-off views and their check |
 | `make check-faults` | Each project check on a planted fault and on a clean copy |
@@ -106,6 +121,19 @@ The specification is in `doc/`: `plan.rst` (design, clocking and power, floorpla
 `protocol_models.rst`. `runs/` holds the table of runs and a record of each.
 
 ## Release notes
+
+1.3.1 (commit 144a0ac; not signed off, see Status)
+- A camera word that waits in the gearbox across a FILL write is compared with the FILL in force
+  when it is placed in a frame, the FILL whose E goes ahead of it. In 1.3 it was compared with the
+  FILL of the cycle that took it from the FIFO, so a FILL written in the quiet time after a
+  restart could send the first word of the new sequence without its E, or with a false one.
+- New layout of the same outline, pins and pin order: `func150` setup +0.060 ns, hold +0.051 ns,
+  workload power 61.27 mW, clock slew 121.0 ps and skew 0.652 ns, 84 groups of spare cells. The
+  timing models, SPEF, netlists, SDCs and the abstract's Metal5 and TopMetal1 obstructions are
+  the new layout's.
+- The routed repair and the flow's final report read the flow platform's cell views and the
+  sign-off's extraction (rules' resistance, capacitance scaled by corner); they agree with the
+  sign-off within 0.002 ns.
 
 1.3 (commit 7b100be; not signed off, see Status)
 - Mode `func150`: `clk` at 6.667 ns for a 7.2 GBd link, budgets as shares of the period, on the
