@@ -124,9 +124,8 @@ The specification is in `doc/`: `plan.rst` (design, clocking and power, floorpla
 
 1.3.1 (commit 144a0ac; not signed off, see Status)
 - A camera word that waits in the gearbox across a FILL write is compared with the FILL in force
-  when it is placed in a frame, the FILL whose E goes ahead of it. In 1.3 it was compared with the
-  FILL of the cycle that took it from the FIFO, so a FILL written in the quiet time after a
-  restart could send the first word of the new sequence without its E, or with a false one.
+  when it is placed in a frame, the FILL whose E goes ahead of it (1.3 used the FILL of the cycle
+  that took it from the FIFO).
 - New layout of the same outline, pins and pin order: `func150` setup +0.060 ns, hold +0.051 ns,
   workload power 61.27 mW, clock slew 121.0 ps and skew 0.652 ns, 84 groups of spare cells. The
   timing models, SPEF, netlists, SDCs and the abstract's Metal5 and TopMetal1 obstructions are
