@@ -693,6 +693,11 @@ These stand in release 1.3.1. Each was found by a run, a check or a review and i
   two markers left, which the routed repair then cleared. ``repair_antennas`` after an incremental
   global route in one session crashes the tool, so antennas are repaired in a session of their
   own.
+- The antenna repair after the routed repair counts no fanout, and its diodes are loads. A session
+  of its own then gives each driver over its fanout limit a buffer that takes the loads with the
+  most setup slack, ranked on pin loads without wires, and routes the new nets. The final report
+  and the sign-off time the result; that session repairs nothing else and stops if the antenna
+  check finds a violation after its route.
 - The equivalence of ``replay_ring``, ``csr`` and ``replay_ctrl`` with their 1.1 sources
   (``make equiv``) holds in functional mode, with ``scan_en`` low, with registers that have no
   reset starting equal in both versions, and with each clock gate taken as an enable; the gate's

@@ -644,6 +644,11 @@ clocked before its read registers. Two steps follow the tree builder:
   at the slow corner gets sg13g2_buf_2 stages in front of its gate until it meets that mean. The
   macros' twins stay on the gate's input net and keep their lead.
 
+The sizing leaves the tree builder's own delay stages at the size that it chose for their delay,
+since smaller ones clock their branches late. A flop that the builder leaves on a trunk net joins
+the nearest leaf below that net with room for it within 60 um, the leaves' clustering diameter;
+flops with no such leaf get new leaf buffers of their own, at most eight each.
+
 Targets of the routed tree, against 1.2's figures:
 
 .. list-table::

@@ -195,14 +195,17 @@ $(FLOW_RESULTS)/5_3_route_detail.odb: $(FLOW_STAMPS)/5_3_route_detail.md5
 eco: $(FLOW_RESULTS)/5_4_eco.odb
 
 # ECO
-# Repair on extracted parasitics of the routed database, with only the touched nets routed again
-$(FLOW_STAMPS)/5_4_eco.md5: flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_antenna.tcl $(FLOW_LOAD) $(FLOW_RULE_FILES) $(FLOW_RESULTS)/5_3_route_detail.odb FORCE
+# Repair on extracted parasitics of the routed database, with only the touched nets routed again,
+# then the antennas, then any fanout that the antenna diodes put over its limit
+$(FLOW_STAMPS)/5_4_eco.md5: flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_antenna.tcl \
+  flow/scripts/eco_fanout.tcl flow/scripts/eco_route.tcl $(FLOW_LOAD) $(FLOW_RULE_FILES) $(FLOW_RESULTS)/5_3_route_detail.odb FORCE
 	$(flow_stamp)
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/5_4_eco.md5
 	$(call flow_step,5_4_eco_extract,$(FLOW_OPENROAD) flow/scripts/eco_extract.tcl)
 	$(call flow_step,5_4_eco,$(FLOW_OPENROAD) flow/scripts/eco.tcl)
 	$(call flow_step,5_4_eco_antenna,$(FLOW_OPENROAD) flow/scripts/eco_antenna.tcl)
+	$(call flow_step,5_4_eco_fanout,$(FLOW_OPENROAD) flow/scripts/eco_fanout.tcl)
 
 $(FLOW_STAMPS)/6_final.md5: flow/scripts/final.tcl flow/checks/clock_report.tcl $(FLOW_LOAD) $(FLOW_RULE_FILES) $(FLOW_RESULTS)/5_4_eco.odb FORCE
 	$(flow_stamp)

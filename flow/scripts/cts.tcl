@@ -69,6 +69,8 @@ foreach net [$block getNets] {
       lappend strays $iterm
     }
   }
+  # A leaf farther than the clustering diameter (60 um) is no candidate, since the wire to a far
+  # leaf would set the block's worst clock slew
   set homeless {}
   foreach iterm $strays {
     lassign [[$iterm getInst] getLocation] x y
@@ -77,6 +79,7 @@ foreach net [$block getNets] {
       if {[llength [sinks $leaf]] >= 8} continue
       lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance > 60000} continue
       if {$best eq "" || $distance < $best_distance} {
         set best $leaf
         set best_distance $distance
@@ -90,17 +93,37 @@ foreach net [$block getNets] {
     $iterm connect $best
     incr moved
   }
-  # Where every leaf below is full, the flops get a new leaf buffer of their own
-  if {[llength $homeless]} {
+  # Where no leaf below has room near them, the flops get new leaf buffers of their own, one for
+  # each group of at most 8 within the clustering diameter
+  set groups {}
+  foreach iterm $homeless {
+    lassign [[$iterm getInst] getLocation] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] first_x first_y members
+      if {[llength $members] < 8 && abs($first_x - $x) + abs($first_y - $y) <= 60000} {
+        lset groups $index 2 [concat $members [list $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend groups [list $x $y [list $iterm]] }
+  }
+  if {[llength $groups]} {
     set master [[[lindex [lmap iterm [sinks $net] { expr {[is_trunk_cell [$iterm getInst]] ? $iterm : [continue]} }] 0] getInst] getMaster]
-    set buffer [odb::dbInst_create $block $master "[$net getName]_leaf_buffer"]
-    set leaf [odb::dbNet_create $block "[$net getName]_leaf"]
+  }
+  set number 0
+  foreach group $groups {
+    set members [lindex $group 2]
+    set buffer [odb::dbInst_create $block $master "[$net getName]_leaf_buffer_$number"]
+    set leaf [odb::dbNet_create $block "[$net getName]_leaf_$number"]
+    incr number
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $leaf
     set x 0
     set y 0
-    foreach iterm $homeless {
+    foreach iterm $members {
       lassign [[$iterm getInst] getLocation] flop_x flop_y
       incr x $flop_x
       incr y $flop_y
@@ -108,7 +131,7 @@ foreach net [$block getNets] {
       $iterm connect $leaf
       incr moved
     }
-    $buffer setLocation [expr {$x / [llength $homeless]}] [expr {$y / [llength $homeless]}]
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
     $buffer setPlacementStatus PLACED
   }
 }
@@ -241,8 +264,11 @@ proc on_port_net {inst} {
   set input [get_pins -of_objects $inst -filter "direction == input"]
   expr {[net_driver [get_nets -of_objects $input]] eq ""}
 }
+# The tree builder's own delay stages (delaybuf_*) keep their size too, because it chose them for
+# their delay: sized down, they clock their branches late and set the block's skew.
 set clock_buffers {}
 foreach inst [get_cells -filter "ref_name =~ sg13g2_buf_*" *] {
+  if {[string match delaybuf_* [get_name $inst]]} continue
   if {[is_clock_buffer $inst] && ![on_port_net $inst]} { lappend clock_buffers [list [buffer_depth $inst] $inst] }
 }
 set resized {}

@@ -20,18 +20,8 @@ report_repair_step $repair_log "routed, extracted"
 # STATE BEFORE
 # Each net's pins and each cell's master and place, so that the nets that the repair changes
 # can be found and routed again
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before_nets [$net getName] [net_pins $net]
-}
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
+source [file dirname [info script]]/eco_route.tcl
+eco_record_state
 
 # SLEW AT LOAD PINS
 # A load pin whose limit lies below its driver's, such as an SRAM data input (0.60 ns) behind a
@@ -132,99 +122,11 @@ unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 report_repair_step $repair_log "after hold repair"
 
-# PLACEMENT
-# Only new and resized cells move. Every other placed cell is held while they are legalized.
-set changed_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name]} {
-    lassign [dict get $before_cells $name] master location status
-    if {$master eq [[$inst getMaster] getName]} {
-      if {$status eq "PLACED"} { $inst setPlacementStatus FIRM }
-      continue
-    }
-  }
-  lappend changed_cells $inst
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name]} {
-    $inst setPlacementStatus [lindex [dict get $before_cells $name] 2]
-  }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-# NETS TO ROUTE AGAIN
-# A net is routed again when its pins changed or a cell on it moved or changed master
-set moved {}
-foreach inst $changed_cells {
-  dict set moved [$inst getName] 1
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 1] ne [$inst getLocation]} {
-    dict set moved $name 1
-  }
-}
-set touched {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed} { lappend touched $net }
-}
-set trunk_touched 0
-foreach net $touched {
-  if {[is_trunk_net $net]} { incr trunk_touched }
-}
-puts "[llength $changed_cells] cells new or resized, [dict size $moved] moved or changed, [llength $touched] nets to route again, $trunk_touched of them clock trunks"
-set out [open $repair_log a]
-puts $out "[llength $changed_cells] cells new or resized, [llength $touched] nets routed again, $trunk_touched clock trunks among them"
-close $out
-if {$trunk_touched} {
-  error "the repair changed $trunk_touched clock trunk nets, which only the trunk route may route"
-}
-
-# ROUTE
-# The touched nets lose their wires and get new guides. The other nets keep their wires and the
-# guides of the detailed route, so that the router can move them where a new cell needs room;
-# without guides they stayed fixed and two violations never cleared. The clock trunks lose their
-# guides, which holds them on the trunk layers as routed.
+# PLACEMENT AND ROUTE
+# New and resized cells are legalized around the others, and the touched nets routed again
+set touched [eco_touched_nets [eco_legalize] $repair_log]
 if {[llength $touched]} {
-  foreach net [$block getNets] {
-    if {[is_trunk_net $net]} { $net clearGuides }
-  }
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    $net clearGuides
-  }
-  foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  # The touched nets stay below TopMetal1. The router alone sees no other net, and a net that it
-  # put on TopMetal1 over an SRAM broke the spacing to a wire there, which the detailed router's
-  # own check missed.
-  set_routing_layers -signal Metal2-Metal5 -clock [join $trunk_layers -]
-  foreach net $touched {
-    grt::add_net_to_route $net
-  }
-  global_route -verbose -congestion_report_file $reports_dir/5_4_eco_congestion.rpt
-  # The detailed router takes its layer range from here too, and the other nets' guides reach
-  # TopMetal1 (DRT-0155 otherwise)
-  source $rules_dir/layers.tcl
-  detailed_route -output_drc $reports_dir/5_4_eco_drc.rpt -save_guide_updates -verbose 1
-  global_connect
+  eco_route $touched $reports_dir/5_4_eco_congestion.rpt $reports_dir/5_4_eco_drc.rpt
 }
 
 # Antennas are repaired in a session of their own (eco_antenna.tcl): repair_antennas after the
