@@ -74,17 +74,18 @@ Hand-off views
 (``build/views/views_check.txt``). Scratch files stay in ``build/views/work/`` and are not part of
 the hand-off.
 
-Release 1.3.1 is a new layout of the function of releases 1.1 and 1.2, with the gearbox's escape
-match mended, closed for both link rates, with the clock tree and spare cells of 1.3. It keeps the outline, the pins, their shapes and the pin
-order of 1.2, which are those of 1.1. ``make pin-check`` (the routed pin table against section
-Pin order) and ``make abstract-check`` (the abstract's outline and every pin against the text of
-1.1's abstract in ``flow/checks/abstract_1.1.txt``, which 1.2 also met) confirm them in ``make
-signoff``. What changes in the abstract is its obstructions on Metal5 and TopMetal1, which it
-draws shape by shape from the new routing, so a chip that checked its own Metal5 and TopMetal1
-routing against the 1.2 abstract must check it again. Metal1 to Metal4 stay covered over the
-whole outline as before. The timing models, the SPEF, the netlists and the SDCs' reference
-registers are the new layout's own and replace those of 1.3, and mode ``func150`` has its own
-SDC and models.
+Release 1.3.2 is a new layout of the function of releases 1.1 and 1.2, with the gearbox's escape
+match mended, closed for both link rates, with a clock tree whose delay stages keep the size that
+the tree builder chose, and with the spare cells of 1.3. It keeps the outline, the pins, their
+shapes and the pin order of 1.2, which are those of 1.1. ``make pin-check`` (the routed pin table
+against section Pin order) and ``make abstract-check`` (the abstract's outline and every pin
+against the text of 1.1's abstract in ``flow/checks/abstract_1.1.txt``, which 1.2 also met) confirm
+them in ``make signoff``. What changes in the abstract is its obstructions on Metal5 and TopMetal1,
+which it draws shape by shape from the new routing, so a chip that checked its own Metal5 and
+TopMetal1 routing against the 1.2 abstract must check it again. Metal1 to Metal4 stay covered over
+the whole outline as before. The timing models, the SPEF, the netlists and the SDCs' reference
+registers are the new layout's own and replace those of 1.3.1, and mode ``func150`` has its own SDC
+and models.
 
 .. list-table::
    :header-rows: 1
@@ -323,8 +324,7 @@ arrival at its clock pin beside the mean of the flops that capture its read data
 The mean arrival is the reference from which the port budgets count. The chip's clock tree takes
 the mean arrival of each clock at each corner as the insertion delay of the block's clock pin, so
 that the chip's registers on the block's ports are balanced with the block's port registers. In
-the database of release 1.3.1 (the clean run of 144a0ac, runs/2026-12-24-release-1.3.1-run.rst)
-the report gives, in ps:
+the database of release 1.3.2 (runs/2026-12-25-release-1.3.2-run.rst) the report gives, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -339,34 +339,34 @@ the report gives, in ps:
    * - ``clk``
      - slow
      - 5,358
-     - 2,734
-     - 2,969
-     - 3,386
-     - 652
+     - 2,626
+     - 2,786
+     - 2,962
+     - 337
    * - ``clk``
      - fast
      - 5,358
-     - 1,092
-     - 1,167
-     - 1,303
-     - 211
+     - 1,054
+     - 1,123
+     - 1,193
+     - 140
    * - ``bc_clk``
      - slow
      - 421
-     - 861
-     - 953
-     - 987
-     - 127
+     - 853
+     - 958
+     - 1,002
+     - 148
    * - ``bc_clk``
      - fast
      - 421
-     - 346
-     - 381
-     - 393
-     - 48
+     - 344
+     - 383
+     - 398
+     - 54
 
-The port registers lie within 235 ps (``clk``) and 16 ps (``bc_clk``) of the mean at the slow
-corner. The sign-off reads the same ``clk`` skew, 0.652 ns, and port-register spread, 0.235 ns.
+The port registers lie within 160 ps (``clk``) and 31 ps (``bc_clk``) of the mean at the slow
+corner. The sign-off reads the same ``clk`` skew, 0.337 ns, and port-register spread, 0.160 ns.
 
 Frames and back channel
 =======================
@@ -653,7 +653,7 @@ The groups of the released database, with the centre of each:
 Known weaknesses
 ================
 
-These stand in release 1.3.1. Each was found by a run, a check or a review and is not fixed.
+These stand in release 1.3.2. Each was found by a run, a check or a review and is not fixed.
 
 - The workload power comes from each pin's toggle rate and duty, and a Liberty ``when``
   condition is weighted by the product of its pins' duties. Correlated pins are therefore
@@ -672,9 +672,9 @@ These stand in release 1.3.1. Each was found by a run, a check or a review and i
 - The spare flops have their clock pins tied. A metal-only fix that uses one must give it a clock
   leaf, for which each group holds a spare sg13g2_buf_4, and must clear the dont_touch of any spare
   gate that it connects.
-- The tightest figures are ``func150`` setup at the slow corner, +0.060 ns, on the escape match
-  from the FILL register to the gearbox's output word, and hold at the fast corner, +0.051 ns.
-  The routed repair closes setup with 0.05 ns and hold with 0.05 ns of margin.
+- The tightest figures are ``func150`` setup at the slow corner, +0.283 ns, in the replay
+  controller's ``occupied`` count, and hold at the fast corner, +0.054 ns. The routed repair
+  closes setup with 0.05 ns and hold with 0.05 ns of margin.
 - The routed repair and the final report time the block as the sign-off does, with the flow
   platform's cell views and the extraction rules' resistance, capacitance scaled by 1.12 and 0.88.
   ``make timing-agreement`` holds the final report within 0.005 ns of the sign-off for

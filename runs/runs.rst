@@ -437,3 +437,14 @@ timed. Each row's record is the file named.
      - 0
      - 667,305 um2
      - 2026-12-24-release-1.3.1-run.rst
+   * - Development build of the 1.3.2 tree and fanout stage (stages from ``4_cts`` on a copy of
+       144a0ac's build), development sign-off run
+     - 39498cf
+     - GDS, full sign-off: FAIL on the 1.3.1 records only (skew pending row, setup figure)
+     - +0.283 (``func150``)
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0
+     - 668,942 um2
+     - 2026-12-25-release-1.3.2-run.rst
