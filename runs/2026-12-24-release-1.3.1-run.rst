@@ -114,6 +114,32 @@ configuration clock gate through the compare with the gearbox unit to the output
 routed repair took it from -0.024 to +0.066 ns on the sign-off's parasitics, with 26 cells new
 or resized and 56 nets routed again.
 
+Clean run of the final 1.3.1 commit
+-----------------------------------
+
+A clean ``make signoff`` of 5c10cfd (fresh clone, empty build folder, 23:05 on 2026-12-24 to 00:33
+UTC, flow 1,670 s) ran to its end with exit status 0. Its flow repeated 144a0ac's exactly (the
+same routed repair log and final timing report), the sign-off gave the same verdict, ``SIGNOFF
+OPEN mfec (not signed off): 29 passed; open: goals``, with ``record`` passing, and every project
+check in the target passed::
+
+    views check: PASS
+    pin check: PASS, 473 pins of build/flow/reports/pin_order.rst equal to doc/integration.rst
+    abstract check: PASS, outline and 475 pins of build/views/mfec.lef equal to flow/checks/abstract_1.1.txt
+    reserved drc: PASS
+    compliance: PASS, no violation (16 s)
+    bound check: PASS (func150, func, shift)
+    spare check: PASS, build/flow/results/6_final.odb
+    nak_latency_cycles: 88.00 in mfec_nak_tb at 6.666 ns, limit 96: PASS
+    rate150 check: PASS
+    power at 6.664 ns: 68.85 mW
+    timing agreement: PASS
+    equiv-replay_ctrl, equiv-replay_ring, equiv-csr: PASS
+    equiv-control-csr, equiv-control-replay_ring, equiv-control-replay_ctrl: PASS (DIFFER)
+
+The scan shift and the four-state simulations (RTL, proc form, synthesized and final netlists)
+passed before the sign-off. ``make check-faults`` was not run again on these results.
+
 Not run
 -------
 

@@ -437,6 +437,16 @@ timed. Each row's record is the file named.
      - 0
      - 667,305 um2
      - 2026-12-24-release-1.3.1-run.rst
+   * - Release 1.3.1, clean ``make signoff`` of the final 1.3.1 commit, to its end
+     - 5c10cfd
+     - GDS, full sign-off, SIGNOFF OPEN (goals), every project check PASS
+     - +0.060 (``func150``)
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 667,305 um2
+     - 2026-12-24-release-1.3.1-run.rst
    * - Development build of the 1.3.2 tree and fanout stage (stages from ``4_cts`` on a copy of
        144a0ac's build), development sign-off run
      - 39498cf
