@@ -50,17 +50,64 @@ runs/signoff.csv now holds this run's figures. On the same run ``make timing-agr
 (largest difference 1.5 ps, fast setup), as did ``make spare-check pin-check bound-check
 compliance``.
 
+Clean run
+---------
+
+The clean ``make signoff`` of f5b8eb6, whose flow is that of 39498cf and whose records are those of
+the development build (fresh clone, empty build folder, 00:20 to 01:46 UTC, flow 1,954 s, ``drc``
+1,545 s) ran to its end with exit status 0. Its flow repeated the development build exactly (the
+same routed repair log, fanout repair log, final timing and clock reports), and its sign-off gave
+the development run's figures::
+
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS mfec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every project check in the target passed::
+
+    SCAN PASS
+    rtl, rtl_proc, synth, final: XPROP PASS
+    views check: PASS
+    pin check: PASS, 473 pins of build/flow/reports/pin_order.rst equal to doc/integration.rst
+    abstract check: PASS, outline and 475 pins of build/views/mfec.lef equal to flow/checks/abstract_1.1.txt
+    reserved drc: PASS
+    compliance: PASS, no violation (10 s)
+    bound check: PASS (func150, func, shift)
+    spare check: PASS, build/flow/results/6_final.odb
+    rate150 check: PASS
+    power at 6.664 ns: 69.71 mW
+    slow setup: flow +0.283 ns, sign-off +0.2826 ns, difference +0.0004 ns (at most 0.005): PASS
+    slow hold: flow +0.080 ns, sign-off +0.0802 ns, difference -0.0002 ns (at most 0.005): PASS
+    fast setup: flow +2.367 ns, sign-off +2.3655 ns, difference +0.0015 ns (at most 0.005): PASS
+    fast hold: flow +0.053 ns, sign-off +0.0542 ns, difference -0.0012 ns (at most 0.005): PASS
+    timing agreement: PASS
+    equiv-replay_ctrl, equiv-replay_ring, equiv-csr: PASS
+    equiv-control-csr, equiv-control-replay_ring, equiv-control-replay_ctrl: PASS (DIFFER)
+
+``signoff run signoff/mfec.toml --release -j 6 --out build/signoff-release`` on the same results
+(01:44 to 01:53 UTC) gave ``SIGNOFF PASS mfec: 30 passed``. At the release bars the mutants count
+the locked top bench alone (93.3%, against 85%). Its ``drc`` ran 590 KLayout rules and notes that
+the kit's extra rules were not run, since the release has over 10,000 cells; the full run's
+``drc`` ran 862. Both runs' ``drc`` note that the SRAM macros were not checked inside (the kit's
+black boxes) and that density was not checked.
+
+``make check-faults FAULTS_DIR=/var/cache/mfec-r6-build/faults`` on the same results (01:48 to
+02:19 UTC) gave::
+
+    check-faults: PASS, 77 results, every check failed on its fault and passed on the clean copy
+
 Before and after
 ----------------
 
-Slack in ns, slow / typical / fast, from the development sign-off run.
+Slack in ns, slow / typical / fast. The development sign-off run and the clean run gave the same
+figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.3.1
-     - 1.3.2 development build
+     - 1.3.2
    * - Setup, ``func150``
      - +0.060 / +1.891 / +2.369
      - +0.283 / +1.900 / +2.366
@@ -76,6 +123,9 @@ Slack in ns, slow / typical / fast, from the development sign-off run.
    * - Workload power, 7.5 ns (sign-off)
      - 61.27 mW (clock network 6.94 mW)
      - 62.03 mW (clock network 7.81 mW)
+   * - Workload power, 6.664 ns (``make rate-power``)
+     - 68.85 mW
+     - 69.71 mW
    * - Clock slew at the registers, typical
      - 121.0 ps
      - 121.9 ps

@@ -458,3 +458,13 @@ timed. Each row's record is the file named.
      - 0
      - 668,942 um2
      - 2026-12-25-release-1.3.2-run.rst
+   * - Release 1.3.2, clean ``make signoff``, and ``signoff run --release`` on its results
+     - f5b8eb6
+     - GDS, full sign-off, SIGNOFF PASS; release bars SIGNOFF PASS
+     - +0.283 (``func150``)
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0
+     - 668,942 um2
+     - 2026-12-25-release-1.3.2-run.rst

@@ -7,37 +7,37 @@ replay on a negative acknowledgment, and drives a PAM4 PHY with 48 Gray-coded sy
 is one flat block in IHP SG13G2, closed for a 6.4 GBd link (`clk` at 133.33 MHz, mode `func`) and
 a 7.2 GBd link (`clk` at 150 MHz, mode `func150`).
 
-<img src="doc/layout.png" width="600" alt="Routed layout of release 1.3.1, SRAM stacks at the west and east edges">
+<img src="doc/layout.png" width="600" alt="Routed layout of release 1.3.2, SRAM stacks at the west and east edges">
 
 Release 1.3 added the 7.2 GBd rate on the outline, pins and pin order of release 1.2. Release
-1.3.1 is its new layout with two fixes: the gearbox compares each camera word with the FILL in
-force when it places the word in a frame, and the routed repair and the flow's final report time
-the block as the sign-off does. The block has 84 groups of spare cells.
+1.3.1 mended the gearbox's escape match and made the routed repair time the block as the
+sign-off does. Release 1.3.2 is a new layout of the same RTL with a clock tree whose delay stages
+keep the size that the tree builder chose, which meets the plan's clock skew target, and a fanout
+repair after the last antenna repair. The block has 84 groups of spare cells.
 
-Release 1.3.1 is **not signed off**: every sign-off limit holds at both rates, with the power goal
-met, but the plan's clock skew target, a goal of the sign-off, stands open (0.652 ns against
-0.60). The figures below are from the clean `make signoff` of commit 144a0ac (fresh clone, 21:15
-to 22:28 UTC), which gave `SIGNOFF OPEN mfec (not signed off): 29 passed; open: goals`
-(runs/2026-12-24-release-1.3.1-run.rst).
+Release 1.3.2 is **signed off**. The figures below are from the clean `make signoff` of commit
+f5b8eb6 (fresh clone, empty build folder, 00:20 to 01:46 UTC on 2026-12-25), which gave
+`SIGNOFF PASS mfec: 30 passed`, and in which every project check passed; `signoff run --release`
+on the same results also gave `SIGNOFF PASS` (runs/2026-12-25-release-1.3.2-run.rst).
 
-| Target | Specification | 1.3.1 | Check |
+| Target | Specification | 1.3.2 | Check |
 |---|---|---|---|
-| Power, workload at 6.4 GBd, typical | at most 67.0 mW | 61.27 mW (1.3: 60.63) | sign-off `power`, `goals` |
-| Power, workload at 7.2 GBd, typical | no goal | 68.85 mW at 6.664 ns (1.3: 68.13) | `make rate-power` |
+| Power, workload at 6.4 GBd, typical | at most 67.0 mW | 62.03 mW (1.3.1: 61.27) | sign-off `power`, `goals` |
+| Power, workload at 7.2 GBd, typical | no goal | 69.71 mW at 6.664 ns (1.3.1: 68.85) | `make rate-power` |
 | Throughput | at most 64 cycles a frame | 64.00 at both rates | bench `workload` |
 | NAK latency | at most 96 cycles | 86.67 at 7.5 ns, 88.00 at 6.666 ns | bench `nak_latency`, NAK bench |
 | Video bus latency | exactly 2 cycles | 2 at both rates | bench runs |
 | Escape of a word held across a FILL write | E ahead of a word equal to the new M or E | four restarts pass at 7.5 and 6.666 ns | fill restart bench, `frame_gearbox_tb` |
-| Setup slack, func150, slow / typical / fast | >= 0 | +0.060 / +1.891 / +2.369 ns | sign-off `slack` |
-| Setup slack, func, slow / typical / fast | >= 0 | +0.893 / +2.308 / +2.785 ns | sign-off `slack` |
-| Setup slack, shift, slow | >= 0 | +23.483 ns | sign-off `slack` |
-| Hold slack, all modes, slow / typical / fast | >= 0 | +0.105 / +0.073 / +0.051 ns | sign-off `slack` |
+| Setup slack, func150, slow / typical / fast | >= 0 | +0.283 / +1.900 / +2.366 ns | sign-off `slack` |
+| Setup slack, func, slow / typical / fast | >= 0 | +1.116 / +2.316 / +2.782 ns | sign-off `slack` |
+| Setup slack, shift, slow | >= 0 | +23.650 ns | sign-off `slack` |
+| Hold slack, all modes, slow / typical / fast | >= 0 | +0.080 / +0.085 / +0.054 ns | sign-off `slack` |
 | Flow's final timing against the sign-off, func150 | within 0.005 ns | within 0.002 ns | `make timing-agreement` |
 | Port budgets, both rates | shares of the period | met | sign-off `slack`, `sdc` |
-| Port register skew, `clk` | at most 0.5 ns | 0.235 ns | sign-off `clocks` |
-| Clock slew at the registers, typical | at most 150 ps (plan: 140) | 121.0 ps | sign-off `clocks`, `goals` |
-| Clock skew / insertion, slow | plan: 0.60 / 3.4 ns | 0.652 (open) / 2.969 ns | sign-off `clocks`, `goals` |
-| Static IR drop | at most 3% a rail | 0.155% (1.86 mV) | sign-off `ir` |
+| Port register skew, `clk` | at most 0.5 ns | 0.160 ns | sign-off `clocks` |
+| Clock slew at the registers, typical | at most 150 ps (plan: 140) | 121.9 ps | sign-off `clocks`, `goals` |
+| Clock skew / insertion, slow | plan: 0.60 / 3.4 ns | 0.337 / 2.786 ns | sign-off `clocks`, `goals` |
+| Static IR drop | at most 3% a rail | 0.154% (1.85 mV) | sign-off `ir` |
 | Die area | 2,236,000 to 2,238,800 um2 | 2,237,373 um2 | sign-off `goals` |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | Line and branch coverage, own bench | 90% each | 100% lines, 97.9% branches | sign-off `coverage` |
@@ -51,8 +51,8 @@ to 22:28 UTC), which gave `SIGNOFF OPEN mfec (not signed off): 29 passed; open: 
 | Known outputs after reset, four-state | every control output | XPROP PASS on RTL, proc form, synthesized and final netlists | `make xprop-sim` |
 | Timing models and SDCs against the flat block, three modes | within 20 ps, none optimistic | views check PASS | `make views` |
 
-Cells: 28,181 synthesized, 36,621 placed, 667,305 um2. Before-and-after figures of 1.3 and 1.3.1
-are in runs/2026-12-24-release-1.3.1-run.rst.
+Cells: 28,181 synthesized, 36,689 placed, 668,942 um2. Before-and-after figures of 1.3.1 and
+1.3.2 are in runs/2026-12-25-release-1.3.2-run.rst.
 
 ## Status
 
@@ -64,26 +64,18 @@ Closed:
 - Mode `func150` with its own budgets and bounds, the bound check of every mode
   (`make bound-check`), and hand-off views of all three modes.
 - The flow from RTL to GDS repairing to `func150`, with a clock tree sized by load and balanced
-  across its clock gates, spare cells (`make spare-check`), scan chains, trunks on Metal4 and
-  Metal5, and a routed repair stage that times the block as the sign-off does
-  (`make timing-agreement`).
-- Every sign-off check at both rates on the database of 144a0ac, and the project's own checks on
-  it, as listed in runs/2026-12-24-release-1.3.1-run.rst. Workload power at 150 MHz:
+  across its clock gates, meeting the plan's slew and skew targets, spare cells
+  (`make spare-check`), scan chains, trunks on Metal4 and Metal5, a routed repair stage that
+  times the block as the sign-off does (`make timing-agreement`), and a fanout repair after the
+  antenna diodes.
+- Every sign-off check and goal at both rates on the database of f5b8eb6, and the project's own
+  checks on it, as listed in runs/2026-12-25-release-1.3.2-run.rst. Workload power at 150 MHz:
   `make rate-power`.
 - The equivalence of the units changed for 1.2 with their 1.1 sources (`make equiv`).
 
 Open:
-- The plan's clock skew target (0.60 ns): 0.652 ns, in signoff/pending. The tree fix of 3093293
-  met it but its build missed `func150` setup by 0.18 ns
-  (runs/2026-12-24-release-1.3-second-full-run.rst); that tree was not tried with the present
-  routed repair.
 - The top bench's `workload` and `nak_latency` runs fail at 6.666 ns for reasons inside the
   bench (`make bench150-locked`, in signoff/pending).
-- The clean `make signoff` of 144a0ac stopped at `make rate150-check`, which found two logs of
-  one name once the fill restart bench was added. The check was mended (4667e83), and it, the
-  150 MHz power, the timing agreement and the equivalence checks were run on the same results and
-  pass, as does `make check-faults` (77 results). No clean `make signoff` of the final commit was
-  run; only checks and documents changed after 144a0ac.
 - The top, `mfec`, is not compared with 1.1 formally, and `frame_gearbox` changed in 1.3.1 by
   design. Mutant 6 (FRAMES_REPLAY saturation) survives the locked bench at the release bars.
 
@@ -122,7 +114,18 @@ The specification is in `doc/`: `plan.rst` (design, clocking and power, floorpla
 
 ## Release notes
 
-1.3.1 (commit 144a0ac; not signed off, see Status)
+1.3.2 (commit f5b8eb6; signed off)
+- New layout of the 1.3.1 RTL on the same outline, pins and pin order. The clock tree's own delay
+  stages keep their size, and a flop left on a trunk net joins no leaf beyond 60 um: `clk` skew
+  0.337 ns at the slow corner (1.3.1: 0.652), insertion 2.786 ns, clock slew 121.9 ps.
+- `func150` setup +0.283 ns, hold +0.054 ns; workload power 62.03 mW (1.3.1: 61.27), of which the
+  clock network 7.81 mW (6.94).
+- A session after the last antenna repair gives a driver that the diodes put over its fanout
+  limit a buffer for its loads with the most slack. On this layout it moved three loads.
+- The timing models, SPEF, netlists, SDCs and the abstract's Metal5 and TopMetal1 obstructions are
+  the new layout's.
+
+1.3.1 (commit 144a0ac; not signed off: clock skew 0.652 ns against the goal of 0.60)
 - A camera word that waits in the gearbox across a FILL write is compared with the FILL in force
   when it is placed in a frame, the FILL whose E goes ahead of it (1.3 used the FILL of the cycle
   that took it from the FIFO).
@@ -134,7 +137,7 @@ The specification is in `doc/`: `plan.rst` (design, clocking and power, floorpla
   sign-off's extraction (rules' resistance, capacitance scaled by corner); they agree with the
   sign-off within 0.002 ns.
 
-1.3 (commit 7b100be; not signed off, see Status)
+1.3 (commit 7b100be; not signed off: clock slew and skew goals open)
 - Mode `func150`: `clk` at 6.667 ns for a 7.2 GBd link, budgets as shares of the period, on the
   outline, pins and pin order of 1.2. Function and RTL unchanged.
 - Workload power 60.63 mW at 7.5 ns (1.2: 63.96) and 68.13 mW at 6.664 ns (1.2: 71.86).
