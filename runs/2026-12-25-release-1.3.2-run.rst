@@ -150,3 +150,5 @@ The worst ``func150`` paths in the flow's final report are now the replay contro
 match into ``geared_word``, 1.3.1's worst path, follows at +0.32 ns. The clock network's power
 rose by 0.87 mW; the delay stages that keep their size are the change in the tree, but the
 share of each part was not measured.
+
+CI (``.ci/run``, a fresh clone of 443a492, empty HOME) passed in 474 s.
